@@ -1,0 +1,154 @@
+==========================================
+OAM telemetry stamper: design review
+==========================================
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and a second review followed. Each row below is a failing case that the review
+showed, with its severity, the change that was made and the test or run that covers it.
+Bench runs are named by their plusargs, and the project's scripts by path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A walk of two TLVs per cycle reaches byte 86 by cycle 5. An option at byte 126
+       behind 26 empty TLVs is missed, or the latency grows to about 21 cycles. Pointer
+       doubling at 192 bytes costs about 19,000 cells.
+     - high
+     - The TLV walk is a reachability chain over one beat's 16 positions per cycle, and
+       the next start is carried into the next beat.
+     - ``+test=formats`` (option behind 26 empty TLVs at byte 126 and behind mixed-length
+       TLVs), latency figures of ``+test=workload``
+     - fixed
+   * - DR-2
+     - ``HIST_CLEAR`` also zeroed the table, so every packet missed until software
+       reloaded up to 512 entries.
+     - medium
+     - The command clears the four counter SRAMs only. A core reset clears all six.
+     - ``+test=histogram`` (load, count, clear, count again on the same paths)
+     - fixed
+   * - DR-3
+     - After a clear, the next update of the last word written took the stale
+       forwarding register and wrote the old counts back.
+     - medium
+     - Every write other than an update and every core reset invalidate the SRAM's
+       forwarding register.
+     - ``+test=histogram`` (update, clear, update the same word: 1 in that bin, 0 beside)
+     - fixed
+   * - DR-4
+     - With the PLL unlocked, a held pipe access blocked the only register port, so the
+       PLL could not be enabled.
+     - medium
+     - Core-domain accesses during a core reset or without lock are acknowledged at once
+       with 0 and set ``STATUS.REJECTED``.
+     - ``+test=pll``
+     - fixed
+   * - DR-5
+     - A ``reg_rst_n`` pulse during a pipe read left the core half busy, and its late
+       acknowledge was taken for the next write. A core reset while the acknowledge
+       crossed returned cleared data or replayed the access.
+     - high
+     - Four-phase handshake with a one-bit tag. A reset of either domain aborts both
+       halves, and the core half finishes and discards an issued pipe access.
+     - ``+test=crossing_resets``, ``+test=core_reset``, ``+test=reg_reset``,
+       ``+test=both_resets``
+     - fixed
+   * - DR-6
+     - The PDK's SRAM models OR the write data into the word. Zeroing an unknown word
+       leaves it unknown, and a count of 1 becomes 3 on its next update.
+     - high
+     - The project's own SRAM models replace the word on a write, in RTL and netlist
+       runs.
+     - ``+test=histogram`` (counts past 2, counts after a clear), sign-off netlist runs
+       from random starts, ``scripts/reset_xcheck.sh``
+     - fixed
+   * - DR-7
+     - With the idle cycle missing, two traced packets one cycle apart put a write and
+       a read of different words on one single-port SRAM in the same cycle.
+     - medium
+     - An update that reaches its SRAM in the previous update's write cycle is dropped
+       and counted in ``HIST_DROP``.
+     - ``+test=histogram`` (back-to-back traced packets to one SRAM, same and different
+       words, ``out_err`` and the counters)
+     - fixed
+   * - DR-8
+     - A partition output budget of 480 ps left 25 ps for the band and the clock offset
+       together, so a partition that met it could miss the top's 455 ps.
+     - high
+     - Partition budgets of 425 ps in and 510 ps out (25 ps band, 30 ps offset). The top
+       tree balances the spine registers against each partition's pin arrival plus its
+       insertion delay within 30 ps.
+     - ``scripts/flat_timing.tcl`` at the slow and fast corners in both modes,
+       ``scripts/hier_skew.tcl``, after routing
+     - fixed
+   * - DR-9
+     - At 92 x 230 um the macros and about 7,400 scan flops left about 0.086 um2 for
+       each other cell, so growth took utilization to about 52.8%.
+     - medium
+     - Outline of 100 x 230 um, confirmed from the first placed area at RTL freeze.
+     - ``scripts/floorplan_check.tcl`` on every placed partition in CI
+     - fixed
+   * - R2-1
+     - The packet ports were timed to a core clock that never left the block. The PLL,
+       mux and tree delay (500 ps at SS and 250 ps at FF, for example) moves the capture
+       edge against the scheduler's clock, and timing from the mean arrival hides it.
+     - high
+     - ``core_clk_out`` from a tap of the balanced tree, with its offset to the port
+       registers held within 30 ps and the packet windows given against it in the
+       integration notes.
+     - ``scripts/clock_out_phase.tcl`` after clock tree synthesis,
+       ``scripts/flat_timing.tcl``
+     - not built yet (port in place, tree planned)
+   * - R2-2
+     - The core clock stops during a pipe read. The register domain waits for an idle
+       core half that never clocks again, so ``PLL_CTRL`` cannot be written, and a
+       register reset does not help.
+     - high
+     - The wait for an idle core half applies only before a crossing is launched.
+       ``PLL_CTRL``, ``STATUS``, targets 5 to 7 and rejected accesses complete in
+       ``reg_clk``, and the core reset, held while lock is low, clears the register
+       domain's view of the core half.
+     - ``+test=pll`` (PLL stopped during a pipe read, then ``PLL_CTRL`` written)
+     - fixed
+   * - R2-3
+     - Idle cycles inside a packet were not excluded. One idle cycle in the first beats
+       breaks the fixed schedule and gives wrong headers or missed records.
+     - high
+     - ``valid`` stays high from ``sop`` to ``eop`` by the scheduler's rule. A gap is
+       detected, the packet ends with ``out_err`` and ``FRAME_ERR`` counts it, and no
+       record is inserted when the gap falls in the first three beats.
+     - ``+test=framing``
+     - fixed
+   * - R2-4
+     - A core reset ends while beat 2 of packet B is at the input. A plain delay line
+       forwards B's tail with its ``eop``, which joins A's head into one packet with
+       ``out_err`` low.
+     - medium
+     - The input drops every beat until the first ``sop`` after a reset. A cut packet
+       has no ``eop``, and the receiver abandons it at the next ``sop``.
+     - ``+test=core_reset``
+     - fixed
+   * - R2-5
+     - Which packets update the histogram was open. Binning every NSH packet needs one
+       update per cycle, twice what a single-port counter SRAM takes.
+     - medium
+     - Only packets whose record was inserted update the histogram. Untraced,
+       unsupported, overflow and malformed packets never do.
+     - ``+test=formats``, ``+test=histogram``
+     - fixed
+
+The reviews also worked these cases through the plan and found that they held: packets
+of 60, 150 and 1,500 bytes through insertion and shift, the spill beat in the idle
+cycle, the histogram slot schedule at one traced packet every two cycles, the histogram
+loop (about 550 ps available against 300 to 450 ps needed), the pin counts on every
+edge, the track counts of the bands, channels and spine, the realigner's select fan-out,
+the route from the spine to the outer partitions (about 205 ps against 457 ps), the PLL
+rail (at most 2 ohm for 2%) and the latency at a 192-byte window. The loop and route
+delays are estimates, the loop's from the typical-only SRAM views.
