@@ -1,0 +1,31 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  // a write replaces the word, and rd_out keeps its last value while ce_in is low
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      // an unknown enable or address spoils every word
+      if (ce_in !== 1'b1 || (^{we_in, addr_in}) === 1'bx) begin
+        for (int i = 0; i < 256; i++) begin
+          mem[i] <= 'x;
+        end
+        rd_out <= 'x;
+      end
+      else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
