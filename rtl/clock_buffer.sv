@@ -1,0 +1,8 @@
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  assign clk_out = clk_in;
+
+endmodule

@@ -1,0 +1,81 @@
+module clock_reset (
+  input  logic       pll_clk,
+  input  logic       pll_lock,
+  input  logic       reg_clk,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       core_rst_n,
+  input  logic       reg_rst_n,
+  output logic       core_clk,
+  output logic       reg_domain_clk,
+  output logic       core_clk_out,
+  output logic [3:0] pipe_rst_n,
+  output logic       spine_rst_n,
+  output logic       reg_domain_rst_n,
+  output logic       lock_synced,
+  output logic       core_active
+);
+
+  logic core_async_rst_n;
+  logic core_sync_rst_n;
+  logic core_reset_stage;
+
+  // clock selection
+  clock_mux u_core_clock_mux (
+    .functional_clk(pll_clk),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .clk_out       (core_clk)
+  );
+
+  clock_mux u_reg_clock_mux (
+    .functional_clk(reg_clk),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .clk_out       (reg_domain_clk)
+  );
+
+  clock_buffer u_clock_out_buffer (
+    .clk_in (core_clk),
+    .clk_out(core_clk_out)
+  );
+
+  // core reset, also held while the pll is unlocked
+  assign core_async_rst_n = core_rst_n & pll_lock;
+
+  reset_sync u_core_reset_sync (
+    .clk        (core_clk),
+    .async_rst_n(core_async_rst_n),
+    .sync_rst_n (core_sync_rst_n)
+  );
+
+  // two stages to every core destination
+  always_ff @(posedge core_clk) begin
+    core_reset_stage <= core_sync_rst_n;
+    pipe_rst_n <= {4{core_reset_stage}};
+    spine_rst_n <= core_reset_stage;
+  end
+
+  // reg domain reset
+  reset_sync u_reg_reset_sync (
+    .clk        (reg_domain_clk),
+    .async_rst_n(reg_rst_n),
+    .sync_rst_n (reg_domain_rst_n)
+  );
+
+  // core state as seen by the reg domain
+  bit_sync u_lock_sync (
+    .clk     (reg_domain_clk),
+    .data_in (pll_lock),
+    .data_out(lock_synced)
+  );
+
+  // Asserts at once, also while the core clock is stopped. A request that it lets through before
+  // the core half leaves reset waits in the handshake until it does.
+  reset_sync u_core_state_sync (
+    .clk        (reg_domain_clk),
+    .async_rst_n(core_async_rst_n),
+    .sync_rst_n (core_active)
+  );
+
+endmodule
