@@ -1,0 +1,70 @@
+source flow/oam_stamper/read.tcl
+read_db $::env(STAGE_DB_IN)
+source flow/common/layout.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+read_sdc $::env(TOP_SDC)
+
+# global placement
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+
+# spine scan chains
+# The scan flops are cut into four bands from north to south, one a chain, and each band
+# is walked in rows of 5 um, alternately east and west. The tie that held a scan output
+# low gives way to a buffer from the last flop of its chain.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -decreasing -index 2 $flops]
+set chains 4
+set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
+set row_height [expr {5 * $dbu}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set top [lindex $band 0 2]
+  set ordered {}
+  foreach flop $band {
+    lassign $flop inst x y
+    set row [expr {($top - $y) / $row_height}]
+    lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 2 $ordered]
+
+  set index [expr {32 + $chain}]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $ordered {
+    set scan_input [[lindex $flop 0] findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[[lindex $flop 0] findITerm QN] getNet]
+  }
+
+  set output [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[[lindex $ordered end 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "scan chain $index: [llength $ordered] flops"
+}
+
+# electrical repair and legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+global_connect
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
