@@ -1,0 +1,60 @@
+CHECKS := $(TOP)/checks
+CHECK_TOP_DEF ?= $(TOP)/place.def
+CHECK_PIPE_DEF ?= $(PIPE)/place.def
+
+# targets of the floorplan and scan plan
+UTILIZATION_LIMIT_PCT := 50
+CHANNEL_LIMIT_UM := 12
+SLVT_LIMIT_PCT := 35
+PIPE_SRAM_ORIENT := MY
+
+CHECK_SETTINGS := CHECK_HALO_UM=$(PLL_HALO_UM) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PIPE_SRAM_ORIENT=$(PIPE_SRAM_ORIENT)
+
+.PHONY: checks check-floorplan check-utilization check-channels check-slvt check-halo check-targets check-bad-inputs
+checks: check-floorplan check-slvt
+check-floorplan: check-utilization check-channels check-halo check-targets
+
+$(CHECKS):
+	mkdir -p $@
+
+check-utilization: | $(CHECKS)
+	CHECK_DEF=$(CHECK_PIPE_DEF) CHECK_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) \
+	$(call layout,scripts/partition_utilization.tcl,$(CHECKS)/utilization.log)
+	grep '^check' $(CHECKS)/utilization.log
+
+check-channels: | $(CHECKS)
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_MAX_CHANNEL_UM=$(CHANNEL_LIMIT_UM) \
+	$(call layout,scripts/channel_widths.tcl,$(CHECKS)/channels.log)
+	grep '^check' $(CHECKS)/channels.log
+
+check-halo: | $(CHECKS)
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_HALO_UM=$(PLL_HALO_UM) \
+	$(call layout,scripts/pll_halo.tcl,$(CHECKS)/halo.log)
+	grep '^check' $(CHECKS)/halo.log
+
+check-targets: | $(CHECKS)
+	CHECK_DEF=$(CHECK_PIPE_DEF) $(CHECK_SETTINGS) \
+	$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/targets_pipe.log)
+	grep '^check' $(CHECKS)/targets_pipe.log
+	CHECK_DEF=$(CHECK_TOP_DEF) $(CHECK_SETTINGS) \
+	$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/targets_top.log)
+	grep '^check' $(CHECKS)/targets_top.log
+
+# The four partitions count alike, so the partition's netlist is taken four times.
+check-slvt:
+	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) '$(CHECK_PIPE_DEF)*4' $(CHECK_TOP_DEF)
+
+# Each check must fail on its own bad case.
+check-bad-inputs: | $(CHECKS)
+	if ( CHECK_DEF=tests/cases/dense_partition.def CHECK_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) \
+		$(call layout,scripts/partition_utilization.tcl,$(CHECKS)/bad_utilization.log) ); then exit 1; fi
+	if ( PIPE_LEF=tests/cases/partition_outline.lef CHECK_DEF=tests/cases/bad_top_floorplan.def \
+		CHECK_MAX_CHANNEL_UM=$(CHANNEL_LIMIT_UM) \
+		$(call layout,scripts/channel_widths.tcl,$(CHECKS)/bad_channels.log) ); then exit 1; fi
+	if ( PIPE_LEF=tests/cases/partition_outline.lef CHECK_DEF=tests/cases/pll_halo_intrusion.def \
+		CHECK_HALO_UM=$(PLL_HALO_UM) \
+		$(call layout,scripts/pll_halo.tcl,$(CHECKS)/bad_halo.log) ); then exit 1; fi
+	if ( PIPE_LEF=tests/cases/partition_outline.lef CHECK_DEF=tests/cases/bad_top_floorplan.def $(CHECK_SETTINGS) \
+		$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/bad_targets.log) ); then exit 1; fi
+	if python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) tests/cases/slvt_heavy.v; then exit 1; fi
+	@echo "every check failed on its bad input"
