@@ -1,0 +1,91 @@
+{
+ "top": "oam_stamper",
+ "files": [
+  "rtl/sram_256x128.sv",
+  "rtl/sram_256x34.sv",
+  "rtl/histogram.sv",
+  "rtl/pipe_regs.sv",
+  "rtl/pipe_input.sv",
+  "rtl/pipe_parser.sv",
+  "rtl/record_builder.sv",
+  "rtl/realigner.sv",
+  "rtl/oam_pipe.sv",
+  "rtl/clock_mux.sv",
+  "rtl/clock_buffer.sv",
+  "rtl/reset_sync.sv",
+  "rtl/bit_sync.sv",
+  "rtl/clock_reset.sv",
+  "rtl/tod_counter.sv",
+  "rtl/time_fanout.sv",
+  "rtl/reg_bridge.sv",
+  "rtl/bus_fanout.sv",
+  "rtl/oam_stamper.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "ref_clk",
+   "period_ns": 6.4,
+   "target_ns": 6.4
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 4.0,
+   "target_ns": 4.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "oam_stamper_tb",
+  "files": [
+   "tb/oam_ref_pkg.sv",
+   "tb/oam_stamper_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/oam_ref_pkg.sv",
+ "macros": [
+  "oam_pipe",
+  "oam_pll",
+  "fakeram_256x128",
+  "fakeram7_256x34"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/top.mk",
+  "sdc": [
+   "constraints/oam_stamper.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_beats_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,108 @@
+include = "signoff/oam_pipe.limits.toml"
+design = "designs/oam_pipe.json"
+
+[files]
+synth = "build/pipe/synth.v"
+def = "build/pipe/final.def"
+gds = "build/pipe/final.gds"
+
+# partition budgets: the top's 370 and 455 ps plus 25 ps of band wire and 30 ps of clock offset
+# between the levels, and half the period on the ports that face spine registers
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "time_*"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "bus_req"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "bus_we"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "bus_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "bus_wdata*"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "bus_ack"
+modes = ["func"]
+output_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "bus_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4571]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4571]
+
+# shift: every data port at half the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oam_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oam_pipe.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
