@@ -4,10 +4,16 @@ SHELL := /bin/bash
 
 include flow/stamp.mk
 include tools/tools.mk
+-include tools/back.mk
+-include tools/verify.mk
 -include tb/bench.mk
+include tools/simulator.mk
 -include flow/pipe.mk
+-include flow/pipe_back.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/verify.mk
+include tools/equiv.mk
 
 .PHONY: all
 all: pipe-place top-place
@@ -45,3 +51,10 @@ ci-pipe-early: build/pipe/place.def
 
 ci-top-early: build/top/place.def
 	signoff run signoff/oam_stamper.toml --early build/top/place.def
+
+# placement and floorplan steps of CI
+.PHONY: ci-pipe-place ci-floorplan
+ci-pipe-place: pipe-ci
+
+ci-floorplan: top-place
+	$(MAKE) --no-print-directory check-floorplan check-slvt check-bad-inputs

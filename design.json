@@ -55,6 +55,7 @@
   "top": "oam_stamper_tb",
   "files": [
    "tb/oam_ref_pkg.sv",
+   "tb/oam_traffic_pkg.sv",
    "tb/oam_stamper_tb.sv"
   ],
   "inc": [],
@@ -62,7 +63,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=formats",
+   "+test=histogram",
+   "+test=framing",
+   "+test=time",
+   "+test=core_reset",
+   "+test=reg_reset",
+   "+test=both_resets",
+   "+test=crossing_resets",
+   "+test=pll",
+   "+test=scan_clock"
   ]
  },
  "spec": "doc/specification.rst",

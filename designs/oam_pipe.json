@@ -38,6 +38,7 @@
    "rtl/bus_fanout.sv",
    "rtl/oam_stamper.sv",
    "tb/oam_ref_pkg.sv",
+   "tb/oam_traffic_pkg.sv",
    "tb/oam_stamper_tb.sv"
   ],
   "inc": [],
@@ -46,7 +47,17 @@
   "timescale": "1ns/1ps",
   "instance": "dut.u_pipe_w1",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=formats",
+   "+test=histogram",
+   "+test=framing",
+   "+test=time",
+   "+test=core_reset",
+   "+test=reg_reset",
+   "+test=both_resets",
+   "+test=crossing_resets",
+   "+test=pll",
+   "+test=scan_clock"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,3 +1,4 @@
+comma := ,
 # content stamps
 # $(call stamp,NAME,FILES) writes build/stamps/NAME.sha256 only when the hash of FILES changes,
 # so a stage that depends on the stamp reruns on a change of content and never on a change of date

@@ -1,0 +1,38 @@
+BENCH_TOP := oam_stamper_tb
+BENCH_DIR ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_RUNS := workload formats histogram framing time core_reset reg_reset both_resets crossing_resets pll scan_clock
+BENCH_SOURCES := $(sort $(wildcard rtl/*.sv)) sim/fakeram_256x128.sv sim/fakeram7_256x34.sv views/oam_pll_model.sv \
+	tb/oam_ref_pkg.sv tb/oam_traffic_pkg.sv tb/oam_stamper_tb.sv
+VERILATOR ?= verilator
+
+# the sign-off command appends the first clock's period to every run
+BENCH_PERIOD := +period_ns=6.4
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+		$(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
+
+# each run on its own, as sign-off does; a run passes only when its last own line is BENCH PASS
+# and the simulator's closing lines, which start with a dash, are left out of that test
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+		start=$$(date +%s%N); \
+		$(BENCH_DIR)/obj/$(BENCH_TOP) +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+		status=$$?; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		total=$$(( total + milliseconds )); \
+		verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/$$run.log; then \
+			printf '%-16s pass %6d ms\n' $$run $$milliseconds; \
+		else \
+			printf '%-16s FAIL %6d ms\n' $$run $$milliseconds; failed=1; \
+		fi; \
+		grep '^FIGURE' $(BENCH_DIR)/$$run.log | sed 's/^/    /'; \
+	done; \
+	printf 'all runs %d ms\n' $$total; \
+	exit $$failed
