@@ -139,26 +139,33 @@ Resets and PLL bring-up
 
 Both reset ports are asynchronous and active low, and each must be held for at least
 16 ``reg_clk`` cycles (64 ns) with ``reg_clk`` running. The core reset is also held
-inside the block while the PLL is unlocked. ``PLL_CTRL`` is reset by ``reg_rst_n``, so a
-register reset turns the PLL off and with it the core clock, ``core_clk_out`` and the
-core domain. The bring-up from power-on is:
+inside the block while the PLL is unlocked. ``PLL_CTRL`` is reset by ``reg_rst_n`` to
+``enable`` = 1 and ``cfg`` = 0, so the PLL starts from the register reset without any
+access, and a later register reset leaves it running. A register reset alone therefore
+never disturbs the core clock, ``core_clk_out``, the core domain or the packet traffic.
+The bring-up from power-on is:
 
 1. Start ``ref_clk`` and ``reg_clk``, and hold ``reg_rst_n`` and ``core_rst_n`` low for
-   at least 64 ns.
-2. Release ``reg_rst_n`` and wait three ``reg_clk`` cycles before the first access.
-3. Write ``PLL_CTRL`` with bit 0 set and the configuration from the clocking team in
-   bits 7:4.
-4. Read ``STATUS`` until bit 0 (``pll_lock``) is 1, about 16 ``ref_clk`` cycles.
-5. Release ``core_rst_n``, which may also have been released earlier.
-6. Read ``STATUS`` until bit 1 (``core_reset``) is 0, then read each pipe's
-   ``HIST_CLEAR`` until bit 0 is 0, which ends the clear that follows the reset.
-7. Clear ``STATUS.REJECTED`` if it was set while polling, configure the pipes and load
+   at least 64 ns. The PLL is enabled at the first ``reg_clk`` edge of the register reset
+   and locks 16 ``ref_clk`` cycles (102.4 ns) later.
+2. Release ``reg_rst_n`` and ``core_rst_n``, and wait three ``reg_clk`` cycles before the
+   first access.
+3. Read ``STATUS`` until bit 0 (``pll_lock``) is 1 and bit 1 (``core_reset``) is 0.
+4. If the clocking team's configuration is not 0, write it to ``PLL_CTRL`` bits 7:4 with
+   bit 0 clear, then again with bit 0 set, and repeat step 3.
+5. Read each pipe's ``HIST_CLEAR`` until bit 0 is 0, which ends the clear that follows
+   the core reset.
+6. Clear ``STATUS.REJECTED`` if it was set while polling, configure the pipes and load
    the tables, and then start traffic.
 
-After a register reset alone, the sequence restarts at step 2. A loss of lock, seen as
-``STATUS.pll_lock`` at 0, resets the core domain. The PLL relocks by itself while
-``ref_clk`` runs and ``PLL_CTRL.enable`` is 1, after which the sequence continues at
-step 6. In ``shift`` mode (``scan_mode`` = 1) every register shifts on ``scan_clk``.
+A register reset alone needs no new bring-up. It clears ``STATUS.REJECTED`` and returns
+``PLL_CTRL.cfg`` to 0 while the PLL keeps running, and software repeats an access that it
+cut. Software stops the PLL by writing 0 to ``PLL_CTRL`` bit 0, which stops the core clock
+and resets the core domain, and starts it again by writing 1. A register reset while the
+PLL is stopped starts it in the same way. A loss of lock, seen as ``STATUS.pll_lock`` at
+0, also resets the core domain, and the PLL relocks by itself while ``ref_clk`` runs and
+``PLL_CTRL.enable`` is 1. After each of these, software waits as in step 3 and continues
+at step 5. In ``shift`` mode (``scan_mode`` = 1) every register shifts on ``scan_clk``.
 After a shift session ``scan_mode`` returns to 0 while both resets are asserted, because
 the shifted contents are not a valid state.
 

@@ -133,8 +133,9 @@ The register port runs on ``reg_clk`` and carries one access at a time.
 An access that completes in the register domain (``PLL_CTRL``, ``STATUS``, every other
 spine address outside 0x100 to 0x1FF, targets 5 to 7, and a core-target access rejected
 on arrival) is acknowledged in the second cycle. If the first rising edge that samples
-``reg_req`` high is edge e, ``reg_ack`` is sampled high at edge e+2. Any other access crosses into the
-core domain and back and takes longer. While ``reg_rst_n`` is high and ``reg_clk`` runs,
+``reg_req`` high is edge e, ``reg_ack`` is sampled high at edge e+2. Any other access
+starts its crossing into the core domain at edge e+1, or later while an earlier crossing
+is still draining, and takes longer. While ``reg_rst_n`` is high and ``reg_clk`` runs,
 every access is acknowledged within 250 ``reg_clk`` cycles, which covers a wait for an
 earlier pipe access to drain and a pipe access of 400 core cycles.
 
@@ -163,7 +164,7 @@ write-only ``TOD_CMD`` returns 0. Unused bits read 0.
 ======  ==============  ======  ======  ==============  =================================================================
 Offset  Name            Domain  Access  Reset           Fields
 ======  ==============  ======  ======  ==============  =================================================================
-0x000   ``PLL_CTRL``    reg     rw      0               [0] enable, [7:4] cfg, driven to the PLL's ``enable`` and ``cfg``
+0x000   ``PLL_CTRL``    reg     rw      0x1             [0] enable, [7:4] cfg, driven to the PLL's ``enable`` and ``cfg``
 0x001   ``STATUS``      reg     r, w1c  0               [0] ``pll_lock``, the PLL lock synchronized into ``reg_clk``.
                                                         [1] ``core_reset``, 1 while ``core_rst_n`` is low or the lock is
                                                         low, set at once and cleared two ``reg_clk`` edges after both are
@@ -185,6 +186,11 @@ Offset  Name            Domain  Access  Reset           Fields
                                                         the seconds. Both act within three core cycles of the write, and
                                                         [0] wins when both are set
 ======  ==============  ======  ======  ==============  =================================================================
+
+``PLL_CTRL`` resets to 0x1, so the PLL starts during the register reset without a write,
+and a later register reset leaves a running PLL and the core clock alone. Software stops
+the PLL by writing 0 to ``enable`` and starts it again by writing 1. ``cfg`` returns to 0
+at every register reset.
 
 The seconds wrap modulo 2^48. A staged nanosecond value of 10^9 or more and an offset
 whose magnitude is 10^9 or more are outside this specification. A load sets the counter
@@ -315,20 +321,26 @@ Event                                 Effect
                                       during which updates are dropped and counted and table and counter accesses wait.
                                       ``STATUS.core_reset`` clears at the second ``reg_clk`` edge
 ``reg_rst_n`` falls                   The register domain enters reset at the first ``reg_clk`` edge. From then the port
-                                      acknowledges nothing, ``STATUS.REJECTED`` is cleared and ``PLL_CTRL`` returns to 0, so the
-                                      PLL is disabled. Lock falls, ``core_clk`` and ``core_clk_out`` stop, and the core reset
-                                      is asserted while the core registers hold their state. An access in flight gets no
-                                      acknowledge and has no visible effect, because the core domain will be reset
+                                      acknowledges nothing, ``STATUS.REJECTED`` is cleared and ``PLL_CTRL`` returns to 0x1, so
+                                      ``enable`` is 1 and ``cfg`` is 0. An enabled PLL keeps running, so ``core_clk``,
+                                      ``core_clk_out``, the core domain and its traffic are not affected. A PLL that software
+                                      had disabled is enabled at that edge and restarts as below. An access in flight gets no
+                                      acknowledge. A core-target access whose crossing had started is still performed in the
+                                      core domain and its result is discarded, and one whose crossing had not started is not
+                                      performed
 ``reg_rst_n`` rises                   The register domain leaves reset at the second ``reg_clk`` edge and takes requests from
-                                      the third. Register-domain accesses are served and core-target accesses are rejected
-                                      until software has enabled the PLL, the PLL has locked and the core reset has ended
-PLL enabled after a stop              Lock rises after 16 ``ref_clk`` cycles (102.4 ns) and ``core_clk`` starts with the core
-                                      reset asserted. The first two edges of the restarted clock still move the pipes' old
-                                      state, so beats in flight when the clock stopped can leave. The reset reaches the spine
-                                      and the pipes at the third edge, and they leave it as after a ``core_rst_n`` release,
-                                      if ``core_rst_n`` is high
-both resets together                  as ``reg_rst_n`` alone. The core domain leaves reset after the PLL has locked and
-                                      ``core_rst_n`` has risen, whichever comes later
+                                      the third. With the PLL running through the reset, every access is served as before it.
+                                      After a restart of the PLL, core-target accesses are rejected until the PLL has locked and
+                                      the core reset has ended
+PLL enabled after a stop              Lock rises 16 ``ref_clk`` cycles (102.4 ns) after the enable and ``core_clk`` starts with
+(``PLL_CTRL.enable`` written 1,       the core reset asserted. The first two edges of the restarted clock still move the pipes'
+or a register reset)                  old state, so beats in flight when the clock stopped can leave. The reset reaches the
+                                      spine and the pipes at the third edge, and they leave it as after a ``core_rst_n``
+                                      release, if ``core_rst_n`` is high
+both resets together                  as ``core_rst_n`` alone for the core domain and as ``reg_rst_n`` alone for the register
+                                      domain. An enabled PLL keeps running, so ``core_clk`` does not stop. If software had
+                                      disabled the PLL, the core domain leaves reset after the PLL has locked and ``core_rst_n``
+                                      has risen, whichever comes later
 PLL lock lost (``ref_clk`` stops or   as a ``core_rst_n`` assertion, except that ``core_clk`` and ``core_clk_out`` stop at once
 ``PLL_CTRL.enable`` written 0)        and the core registers hold their state until the clock restarts
 ====================================  ==========================================================================================
@@ -349,12 +361,14 @@ core reset or loss of lock while a      The access ends in exactly one of two wa
 core-target access crosses              core domain's acknowledge, the access is acknowledged with data 0 and ``REJECTED`` is set.
                                         Otherwise it completes normally. It is never replayed, and a write that was performed
                                         is erased by the reset
-``reg_rst_n`` while a core-target       no acknowledge. The core domain is reset before it can act on the request again
-access crosses
+``reg_rst_n`` while a core-target       no acknowledge. The core domain completes the access if its crossing had started, discards
+access crosses                          the result and returns to idle. It is never replayed, so a write cut by the reset may or
+                                        may not have taken effect
 access in the first cycle after         rejected if ``STATUS.core_reset`` still reads 1 when it is sampled, performed otherwise.
 ``core_rst_n`` rises                    A performed access to a table or counter waits for the clear
-access in the first cycle after         held by the requester and served from the third ``reg_clk`` edge. A core-target access
-``reg_rst_n`` rises                     is rejected, because the PLL is off
+access in the first cycle after         held by the requester and served from the third ``reg_clk`` edge. A core-target access is
+``reg_rst_n`` rises                     performed if the PLL ran through the reset, and rejected while a PLL that the reset enabled
+                                        still locks
 ``PLL_CTRL`` or ``STATUS`` access       served in the register domain, with or without the core clock
 without lock
 access to targets 5 to 7                served in the register domain at any time outside a register reset
@@ -378,7 +392,7 @@ register port, core targets    rejected while ``STATUS.core_reset`` is 1. After 
                                pipes leave reset within 4.6 ns
 packet inputs                  discarded during a core reset and until the first ``sop`` after it
 pipe register bus              no ``bus_req`` reaches a pipe in reset, by the rule above
-PLL ``enable`` and ``cfg``     held at 0 during a register reset
+PLL ``enable`` and ``cfg``     held at 1 and 0 during a register reset, so an enabled PLL keeps running
 =============================  ======================================================================================
 
 Minimum reset length
@@ -398,7 +412,8 @@ time delivery, which has no reset, flushed by the   counter cleared, three stage
 cleared counter                                                                           5.5 ns
 abort of a crossing: the register domain drops its  one ``reg_clk`` edge, two core        6.7 ns
 request and the core half sees it                   stages, one late resolution
-register domain reset, ``PLL_CTRL`` cleared         one ``reg_clk`` edge                  4 ns
+register domain reset, ``PLL_CTRL`` at its reset    one ``reg_clk`` edge                  4 ns
+value
 ==================================================  ====================================  ==================
 
 The longest chain is 6.7 ns, so 64 ns covers it more than nine times over and holds each

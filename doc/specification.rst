@@ -365,11 +365,14 @@ for all four. Every other register that has a reset has a synchronous one, becau
 ASAP7 scan flop has an asynchronous reset. The synchronizers stay off the scan
 chains, and no chain ends on a synchronizer's first stage.
 
-A register reset turns the PLL off, because ``PLL_CTRL.enable`` resets to 0. A
-``reg_rst_n`` pulse therefore also stops the core clock and resets the core domain once
-the PLL has been enabled again. The effect of each reset alone and of both together, the
-minimum lengths and their derivation are given in the Interface specification, section
-Resets.
+``PLL_CTRL.enable`` resets to 1, so that a reset of the register port alone never stops
+the core clock. The PLL is enabled at the first ``reg_clk`` edge of the register reset and
+locks 16 ``ref_clk`` cycles later without any register write, and the core reset ends
+after the lock. A ``reg_rst_n`` pulse resets only the register domain and leaves a
+running PLL, the core clock, the core domain and the packet traffic undisturbed. If
+software had turned the PLL off, the pulse turns it on again. The effect of each reset
+alone and of both together, the minimum lengths and their derivation are given in the
+Interface specification, section Resets.
 
 
 PLL
@@ -683,13 +686,20 @@ Run                         Content
                             its idle cycle
 ``+test=time``              time-of-day increment, load and adjustment against packets in flight
 ``+test=core_reset``        ``core_rst_n`` alone in mid-traffic and an access in the first cycle after it
-``+test=reg_reset``         ``reg_rst_n`` alone in mid-traffic and an access in the first cycle after it
-``+test=both_resets``       both resets together at their minimum length
+``+test=reg_reset``         ``reg_rst_n`` alone in mid-traffic and in a pipe read, with the core domain,
+                            its traffic and its configuration carried through, and an access in the first
+                            cycle after it
+``+test=both_resets``       both resets together at their minimum length, with the PLL kept running
 ``+test=crossing_resets``   each reset alone and both together in each cycle of a transfer between clocks
-``+test=pll``               accesses while the PLL is unlocked, the PLL stopped during a pipe read, then
-                            the PLL enabled again through the register port
+``+test=pll``               the PLL turned off and on again through the register port with accesses
+                            while it is unlocked, a register reset while software holds it off, and the
+                            reference stopped during a pipe read
 ``+test=scan_clock``        the clock muxes in ``shift`` mode
 ==========================  =============================================================================
+
+Every run starts from power-on, in which the PLL must lock and the core reset must end
+without a register write. The testbench then stops the PLL and starts it again with a
+configuration, except in ``shift`` mode.
 
 The workload run prints four figures, counted at the top's pins over the measured window
 of every pipe:
