@@ -1,0 +1,62 @@
+VERIFY_DIR ?= /var/cache/oam_stamper/verify
+
+# scan shift through every chain
+SCAN_PIPE_NETLIST ?= $(PIPE)/place.v
+SCAN_TOP_NETLIST ?= $(TOP)/place.v
+SCAN_SEED ?= 1
+SCAN_LIBERTY := $(foreach family,INVBUF SIMPLE AO OA SEQ,$(foreach vt,RVT LVT SLVT, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
+SCAN_PIPE_MODELS := sim/fakeram_256x128.sv sim/fakeram7_256x34.sv
+
+# $(call scan_shift,RUN,NETLIST,TOP,CLOCK,HOLDS,CHAINS,MODELS,BLOCKS,CHILDREN)
+# The netlist is copied first, because the flow may rewrite it between the trace and the simulation.
+scan_shift = run=$(VERIFY_DIR)/$(1); rm -rf $$run && mkdir -p $$run && { cp $(2) $$run/netlist.v || exit 1; } && \
+	python3 scripts/scan_shift.py $$run/netlist.v --top $(3) --clock $(4) $(if $(5),--hold $(5)) --chains $(6) \
+		$(if $(7),--model $(7)) $(if $(8),--block $(8)) $(if $(9),--child $(9)) --liberty $(SCAN_LIBERTY) --out $$run > $$run/trace.log 2>&1; \
+	status=$$?; cat $$run/trace.log; [ $$status -eq 0 ] && \
+	{ $(call verify_netlist_sim,$$run/sources.f,tb/scan_shift_tb.sv,scan_shift_tb,$$run/cache,$$run/shift.log,+seed=$(SCAN_SEED)); \
+	  status=$$?; grep -e '^chain' -e 'SCAN SHIFT' -e 'rror' $$run/shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $$run/shift.log; }
+
+.PHONY: scan-shift scan-shift-pipe scan-shift-top
+scan-shift: scan-shift-pipe scan-shift-top
+
+scan-shift-pipe:
+	@$(call scan_shift,pipe,$(SCAN_PIPE_NETLIST),oam_pipe,clk,,8,$(SCAN_PIPE_MODELS))
+
+# The top shifts through the partition netlist just checked, whose chains it takes from that run.
+SCAN_TOP_MODELS = $(VERIFY_DIR)/pipe/netlist.v $(VERIFY_DIR)/pipe/cells.v $(SCAN_PIPE_MODELS)
+
+scan-shift-top: scan-shift-pipe
+	@if [ -f $(SCAN_TOP_NETLIST) ]; then \
+		$(call scan_shift,top,$(SCAN_TOP_NETLIST),oam_stamper,scan_clk,scan_mode=1,36,$(SCAN_TOP_MODELS),oam_pll,oam_pipe=$(VERIFY_DIR)/pipe/chains.json); \
+	else \
+		echo "$(SCAN_TOP_NETLIST) is not built, so the top's chains are not checked"; \
+	fi
+
+# no control output unknown after reset
+RESET_X_RTL ?= rtl
+RESET_X_MODELS := sim/fakeram_256x128.sv sim/fakeram7_256x34.sv views/oam_pll_model.sv
+
+# $(call reset_xcheck,RUN,RTL_FOLDER)
+reset_xcheck = run=$(VERIFY_DIR)/$(1); rm -rf $$run && mkdir -p $$run && \
+	{ $(call verify_rtl_sim,$$(ls $(2)/*.sv) $(RESET_X_MODELS) tb/reset_x_tb.sv,reset_x_tb,$$run/cache,$$run/reset.log); \
+	  status=$$?; grep -v -e '^- ' $$run/reset.log | tail -n 45; \
+	  [ $$status -eq 0 ] && grep -q '^RESET X PASS' $$run/reset.log; }
+
+.PHONY: reset-xcheck
+reset-xcheck:
+	@$(call reset_xcheck,reset,$(RESET_X_RTL))
+
+# Each check must fail on its own bad case, and for the reason that the case was made for.
+.PHONY: verify-bad-inputs
+verify-bad-inputs:
+	@if ( $(call scan_shift,bad_unlinked,tests/cases/scan_unlinked_flop.v,scan_case,clk,,2,) ); then exit 1; fi
+	grep -q 'starts at logic_gate' $(VERIFY_DIR)/bad_unlinked/trace.log
+	@if ( $(call scan_shift,bad_clock,tests/cases/scan_falling_clock.v,scan_case,clk,,2,) ); then exit 1; fi
+	grep -q 'length 3 traced, 2 seen' $(VERIFY_DIR)/bad_clock/shift.log
+	@rm -rf $(VERIFY_DIR)/bad_rtl && mkdir -p $(VERIFY_DIR)/bad_rtl && cp -r rtl $(VERIFY_DIR)/bad_rtl/ && \
+		patch -p1 -s -d $(VERIFY_DIR)/bad_rtl < tests/cases/reset_x_pll_enable.patch
+	@if ( $(call reset_xcheck,bad_reset,$(VERIFY_DIR)/bad_rtl/rtl) ); then exit 1; fi
+	grep -q 'core_clk_out: .*UNKNOWN' $(VERIFY_DIR)/bad_reset/reset.log
+	@echo "every verification check failed on its bad input"
