@@ -1,0 +1,159 @@
+module record_builder #(
+  parameter int PARSE_WINDOW_BYTES = 128,
+  localparam int START_LAST = 22 + 4 * ((PARSE_WINDOW_BYTES - 23) / 4),
+  localparam int GROUPS = ((START_LAST + 2) / 64 + 1 > 3) ? (START_LAST + 2) / 64 + 1 : 3,
+  localparam int EXTRA = GROUPS - 3
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [31:0]       sample_ingress,
+  input  logic [31:0]       pack_meta,
+  input  logic [31:0]       tod_sec,
+  input  logic [29:0]       tod_ns,
+
+  input  logic [23:0]       node_id,
+  input  logic [55:0]       node_id_wide,
+  input  logic [15:0]       if_id,
+
+  input  logic              dec_sop,
+  input  logic              dec_traced,
+  input  logic [7:0][7:0]   dec_place,
+  input  logic [15:0]       dec_rotate,
+  input  logic [5:0]        dec_ttl,
+  input  logic [23:0]       dec_spi,
+
+  output logic [7:0][31:0]  rec_field,
+  output logic [7:0][15:0]  rec_place,
+
+  output logic              upd_valid,
+  output logic [23:0]       upd_spi,
+  output logic [3:0]        upd_bin
+);
+
+  localparam logic [31:0] SECOND_NS = 32'd1_000_000_000;
+
+  // time of the sop beat
+  logic [31:0] sample_sec;
+  logic [29:0] sample_ns;
+  logic [32:0] difference;
+
+  always_ff @(posedge clk) begin
+    sample_sec <= tod_sec;
+    sample_ns  <= tod_ns;
+    difference <= {3'b000, tod_ns} - {1'b0, sample_ingress};
+  end
+
+  // transit delay modulo one second; the add and the select take a cycle each
+  logic [31:0] delay_sec;
+  logic [29:0] delay_ns;
+  logic        delay_negative;
+  logic [31:0] delay_plain;
+  logic [31:0] delay_wrapped;
+  logic [31:0] delay;
+
+  always_ff @(posedge clk) begin
+    delay_sec      <= sample_sec;
+    delay_ns       <= sample_ns;
+    delay_negative <= difference[32];
+    delay_plain    <= difference[31:0];
+    delay_wrapped  <= difference[31:0] + SECOND_NS;
+  end
+
+  assign delay = delay_negative ? delay_wrapped : delay_plain;
+
+  // log2 bin
+  logic [3:0] bin_now;
+
+  always_comb begin
+    bin_now = 4'd0;
+    for (int b = 1; b < 15; b++) begin
+      if (delay[b]) begin
+        bin_now = 4'(b);
+      end
+    end
+    if (|delay[31:15]) begin
+      bin_now = 4'd15;
+    end
+  end
+
+  logic [EXTRA:0][31:0] field_sec;
+  logic [EXTRA:0][29:0] field_ns;
+  logic [EXTRA:0][31:0] field_delay;
+  logic [EXTRA:0][3:0]  field_bin;
+
+  always_ff @(posedge clk) begin
+    field_sec[0]   <= delay_sec;
+    field_ns[0]    <= delay_ns;
+    field_delay[0] <= delay;
+    field_bin[0]   <= bin_now;
+  end
+
+  for (genvar e = 1; e <= EXTRA; e++) begin : g_extra
+    always_ff @(posedge clk) begin
+      field_sec[e]   <= field_sec[e - 1];
+      field_ns[e]    <= field_ns[e - 1];
+      field_delay[e] <= field_delay[e - 1];
+      field_bin[e]   <= field_bin[e - 1];
+    end
+  end
+
+  // fields held for the packet; the realigner places them with rec_place
+  logic [5:0]  held_ttl;
+  logic [7:0]  held_port;
+  logic [23:0] held_depth;
+  logic [31:0] held_sec;
+  logic [29:0] held_ns;
+  logic [31:0] held_delay;
+
+  always_ff @(posedge clk) begin
+    if (dec_sop) begin
+      held_ttl   <= dec_ttl;
+      held_port  <= pack_meta[7:0];
+      held_depth <= pack_meta[31:8];
+      held_sec   <= field_sec[EXTRA];
+      held_ns    <= field_ns[EXTRA];
+      held_delay <= field_delay[EXTRA];
+    end
+  end
+
+  assign rec_field[0] = {2'b00, held_ttl, node_id};
+  assign rec_field[1] = {8'h00, held_port, if_id};
+  assign rec_field[2] = held_sec;
+  assign rec_field[3] = {2'b00, held_ns};
+  assign rec_field[4] = held_delay;
+  assign rec_field[5] = {8'h00, held_depth};
+  assign rec_field[6] = {2'b00, held_ttl, node_id_wide[55:32]};
+  assign rec_field[7] = node_id_wide[31:0];
+
+  // word slot of each field, its place in the record turned by the offset
+  always_ff @(posedge clk) begin
+    if (dec_sop) begin
+      for (int f = 0; f < 8; f++) begin
+        for (int j = 0; j < 16; j++) begin
+          logic slot;
+          slot = 1'b0;
+          for (int u = 0; u < 8; u++) begin
+            slot = slot | (dec_place[f][u] & dec_rotate[(j - u + 16) % 16]);
+          end
+          rec_place[f][j] <= slot;
+        end
+      end
+    end
+  end
+
+  // histogram update, one per inserted record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= dec_sop & dec_traced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_spi <= dec_spi;
+    upd_bin <= field_bin[EXTRA];
+  end
+
+endmodule
