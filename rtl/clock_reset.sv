@@ -19,6 +19,8 @@ module clock_reset (
   logic core_async_rst_n;
   logic core_sync_rst_n;
   logic core_reset_stage;
+  logic [2:0] core_hold_count;
+  logic core_held_rst_n;
 
   // clock selection
   clock_mux u_core_clock_mux (
@@ -49,9 +51,23 @@ module clock_reset (
     .sync_rst_n (core_sync_rst_n)
   );
 
+  // The release is held for eight more cycles, and the assertion passes at once. When the core
+  // clock returns after a stop, the synchronizer releases two edges later, which is too short
+  // to flush the partitions' data stages.
+  always_ff @(posedge core_clk) begin
+    if (!core_sync_rst_n) begin
+      core_hold_count <= '0;
+      core_held_rst_n <= 1'b0;
+    end
+    else if (!core_held_rst_n) begin
+      core_hold_count <= core_hold_count + 3'd1;
+      core_held_rst_n <= &core_hold_count;
+    end
+  end
+
   // two stages to every core destination
   always_ff @(posedge core_clk) begin
-    core_reset_stage <= core_sync_rst_n;
+    core_reset_stage <= core_held_rst_n & core_sync_rst_n;
     pipe_rst_n <= {4{core_reset_stage}};
     spine_rst_n <= core_reset_stage;
   end
