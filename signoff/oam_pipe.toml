@@ -106,3 +106,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+# the bench's top holds the PLL, which this level only simulates
+[[macro]]
+name = "oam_pll"
+model = ["views/oam_pll_model.sv"]
