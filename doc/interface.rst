@@ -315,11 +315,13 @@ Event                                 Effect
                                       zero. The time-of-day counter, its increment, every configuration register and every
                                       counter return to their reset values, and every forwarding register is invalidated. The PLL, ``PLL_CTRL``, ``STATUS.REJECTED`` and
                                       ``core_clk_out`` are not affected
-``core_rst_n`` rises                  The spine and the pipes leave reset at the fourth ``core_clk`` edge. The first beat
-                                      taken is the one captured at the fifth edge, and beats before the first ``sop`` are
+``core_rst_n`` rises                  The spine and the pipes leave reset at the twelfth ``core_clk`` edge, because the
+                                      release is held for eight cycles after the synchronizer. The first beat
+                                      taken is the one captured at the thirteenth edge, and beats before the first ``sop`` are
                                       dropped. The clear sequencer then zeroes all six SRAMs of each pipe in 256 cycles,
                                       during which updates are dropped and counted and table and counter accesses wait.
-                                      ``STATUS.core_reset`` clears at the second ``reg_clk`` edge
+                                      ``STATUS.core_reset`` clears at the second ``reg_clk`` edge, and a core-target
+                                      request taken before the core half leaves reset waits in the crossing until it does
 ``reg_rst_n`` falls                   The register domain enters reset at the first ``reg_clk`` edge. From then the port
                                       acknowledges nothing, ``STATUS.REJECTED`` is cleared and ``PLL_CTRL`` returns to 0x1, so
                                       ``enable`` is 1 and ``cfg`` is 0. An enabled PLL keeps running, so ``core_clk``,

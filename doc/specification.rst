@@ -359,9 +359,11 @@ scheduler and the downstream logic can time the packet ports against it.
 
 There are two reset ports, ``core_rst_n`` and ``reg_rst_n``, each asserted
 asynchronously and released through a synchronizer in its own domain. The core reset is
-also held while the PLL lock is low. From its synchronizer the core reset passes two
-more register stages to the spine logic and, as ``rst_n``, to each partition, the same
-for all four. Every other register that has a reset has a synchronous one, because no
+also held while the PLL lock is low. Its release is held for eight more core cycles
+after the synchronizer, so that the partitions' data stages are flushed even when the
+core clock has just returned after a stop, while an assertion passes at once. The core
+reset then passes two more register stages to the spine logic and, as ``rst_n``, to each
+partition, the same for all four. Every other register that has a reset has a synchronous one, because no
 ASAP7 scan flop has an asynchronous reset. The synchronizers stay off the scan
 chains, and no chain ends on a synchronizer's first stage.
 
