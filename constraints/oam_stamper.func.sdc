@@ -6,6 +6,15 @@ set ref_period 6400
 # The clock muxes beside the PLL pass the functional clocks in this mode, so the
 # scan clock reaches no register.
 set_case_analysis 0 [get_ports scan_mode]
+# With scan_mode low each clock mux follows its functional input whatever scan_clk does, so
+# scan_clk is held low, which keeps the timer from checking it as a gate on the PLL clock.
+set_case_analysis 0 [get_ports scan_clk]
+# The tester holds scan_en low outside shift, so every scan flop takes its functional input.
+# Shift times scan_en on the scan clock.
+set_case_analysis 0 [get_ports scan_en]
+# scan_in reaches scan inputs alone, which the flops ignore while scan_en is low, so it is
+# held low too.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # core clock
 # The PLL's Liberty has no arc from ref_clk to clk_out, so its output is a clock source
@@ -16,8 +25,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Forwarded core clock for the scheduler and the downstream logic, taken from the
 # clock mux through the clock buffer.
-create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 \
-    [get_ports core_clk_out]
+create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -master_clock core_clk \
+    -divide_by 1 [get_ports core_clk_out]
+set_clock_uncertainty -setup 27 [get_clocks core_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks core_clk_out]
 
 # register clock
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
@@ -59,12 +70,24 @@ set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -max 2000 $reg_out
 set_output_delay {*}$reg_outside -min 0 $reg_out
 
-# scan clock, enable and chains, idle in this mode and timed with the core clock
-set scan_ports_in [get_ports {scan_clk scan_en scan_in[*]}]
+# scan enable and chains, held or idle in this mode, with the core clock
+set scan_ports_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $scan_ports_in
 set_input_delay {*}$core_outside -min 0 $scan_ports_in
 set_output_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# The function ties scan_out low, and the chains that drive it after stitching carry shift
+# data, which the tester reads in shift alone, so these paths are cut here and timed on the
+# scan clock in shift. The outer pipes' chains end 250 um from these ports.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# packet ports against the forwarded clock
+# The scheduler and the receiver time the packet ports against core_clk_out at its pin, with
+# the budgets above less the 30 ps clock offset, as the integration notes state them.
+set_input_delay -clock core_clk_out -max 340 -add_delay $packet_in
+set_input_delay -clock core_clk_out -min 30 -add_delay $packet_in
+set_output_delay -clock core_clk_out -max 425 -add_delay $packet_out
+set_output_delay -clock core_clk_out -min 30 -add_delay $packet_out
 
 # register bridge crossings
 # The bridge hands each access across with a four-phase request and acknowledge, and
@@ -82,14 +105,18 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # asynchronous resets and lock
-set asynchronous [concat [get_ports {core_rst_n reg_rst_n}] [get_pins u_pll/lock]]
-# The reset ports assert the synchronizers asynchronously, and the PLL lock is
-# synchronized where it is used. Each is bounded by one core period from its pin, which
-# keeps the release skew between the synchronizers of one domain under a cycle.
-set_max_delay -ignore_clock_latency -from $asynchronous $core_period
+# The reset ports assert the synchronizers asynchronously. Each is bounded by one core period
+# from its pin, which keeps the release skew between the synchronizers of one domain under a
+# cycle.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] $core_period
 # The synchronizers take a release at any phase of their clock, so no hold relation
 # exists.
-set_false_path -hold -from $asynchronous
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# The PLL raises lock on a reference clock edge, and lock is synchronized into the register
+# clock where it is used. The crossing is bounded like the resets.
+set_max_delay -ignore_clock_latency -through [get_pins u_pll/lock] $core_period
+# The lock synchronizer takes lock at any phase of its clock, so no hold relation exists.
+set_false_path -hold -through [get_pins u_pll/lock]
 
 # pll configuration
 # enable and cfg are written by reg_clk registers and sampled by the PLL without a clock

@@ -41,7 +41,7 @@ top-floorplan: $(TOP)/1_floorplan.odb
 top-pins: $(TOP)/2_pins.odb
 top-grid: $(TOP)/3_grid.odb
 top-scan: $(TOP)/4_scan.odb
-top-place: $(TOP)/5_place.odb top-timing top-supply top-picture
+top-place: $(TOP)/5_place.odb top-timing top-supply top-picture figures
 top-timing: $(TOP_REPORTS)/timing_func.txt $(TOP_REPORTS)/timing_shift.txt
 top-supply: $(TOP_REPORTS)/pll_supply.txt
 top-picture: $(TOP)/place.png
@@ -54,7 +54,7 @@ $(TOP)/synth.v: $(PIPE_LIB) $(PLL_LIB) $(call stamp,top-synth,$(TOP_RTL) $(TOP_S
 		| $(TOP_LOGS) $(TOP_REPORTS)
 	$(call synthesize,oam_stamper,$(TOP_RTL),$(TOP_SDC_FUNC),$@,$(TOP_REPORTS),$(TOP_DONT_USE),oam_pipe oam_pll,$(PIPE_LIB) $(PLL_LIB),$(TOP_LOGS)/synth.log)
 
-# floorplan: partition row, pll and keep-outs, rows and taps, spine regions
+# floorplan: partition row, pll and keep-outs, rows and taps
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_VIEWS) $(call stamp,top-floorplan,flow/oam_stamper/floorplan.tcl $(TOP_VIEWS) $(TOP_COMMON)) \
 		| $(TOP_LOGS) $(TOP_REPORTS)
 	TOP_NETLIST=$< STAGE_DB=$@ TOP_BAND_UM=$(TOP_BAND_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) \
@@ -102,6 +102,15 @@ $(TOP_REPORTS)/pll_supply.txt: $(TOP)/5_place.odb $(TOP)/power_sources.toml \
 $(TOP)/place.png: $(TOP)/place.def $(call stamp,top-picture,flow/oam_stamper/picture.tcl $(TOP_COMMON))
 	STAGE_DEF=$< PICTURE=$@ SPINE_PICTURE=$(TOP)/spine.png GRID_PICTURE=$(TOP)/grid.png \
 	$(call picture,flow/oam_stamper/picture.tcl,$(TOP_LOGS)/picture.log)
+
+# figures of both levels, one line a stage and mode
+.PHONY: figures
+figures: build/figures.txt
+build/figures.txt: $(PIPE_REPORTS)/stages.txt $(TOP_REPORTS)/timing_func.txt $(TOP_REPORTS)/timing_shift.txt
+	{ sed 's/^/oam_pipe /' $(PIPE_REPORTS)/stages.txt; \
+	for mode in func shift; do printf 'oam_stamper 5_place_%s' $$mode; \
+	awk '{printf " %s=%s", $$1, $$2}' $(TOP_REPORTS)/5_place_$$mode.figures; echo; done; } > $@
+	cat $@
 
 top-clean:
 	rm -rf $(TOP) build/stamps/top-*

@@ -86,6 +86,22 @@ library (oam_pll_FF) {
       max_capacitance : 20;
       related_power_pin : VDDPLL;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) {
+          values ("45");
+        }
+        cell_fall (scalar) {
+          values ("45");
+        }
+        rise_transition (scalar) {
+          values ("20");
+        }
+        fall_transition (scalar) {
+          values ("20");
+        }
+      }
     }
   }
 }

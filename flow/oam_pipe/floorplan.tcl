@@ -10,9 +10,13 @@ link_design oam_pipe
 read_sdc $::env(PIPE_SDC)
 
 # outline
-# The die is 100 x 230 um, so that the four copies tile the top's row. The core keeps
-# a margin of four rows and twenty sites on every side for the edge pins.
-initialize_floorplan -die_area {0 0 100 230} -core_area {1.08 1.08 98.92 228.92} -site asap7sc7p5t
+# The outline follows the placed area at 50% utilization: 115 x 230 um, snapped to 0.432 um
+# in x (sites and the M1 to M6 tracks) and to rows in y. The core keeps a margin of four
+# rows and twenty sites on every side for the edge pins.
+set die_width [expr {round(115.0 / 0.432) * 0.432}]
+set die_height [expr {round(230.0 / 0.27) * 0.27}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 source flow/common/layout.tcl
 
@@ -50,9 +54,14 @@ set counter_width [expr {[[$db findMaster fakeram_256x128] getWidth] / double($d
 set counter_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
 set table_height [expr {[[$db findMaster fakeram7_256x34] getHeight] / double($dbu)}]
 set column_channel 14.58
-set column_height [expr {$table_height + 2 * $counter_height}]
+# Abutted SRAMs leave a pin at the top row of one too close to the next, so each column keeps
+# one row grid step between its macros.
+set macro_gap 2.16
+set column_height [expr {$table_height + 2 * $counter_height + 2 * $macro_gap}]
 set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}]
-set column_bottom [expr {round($column_bottom / 0.27) * 0.27}]
+# The SRAM pins lie on M4 at 48 nm steps from the macro's edge, so the columns start on the
+# 2.16 um grid of rows and M4 tracks, or the router finds no access to them.
+set column_bottom [expr {round($column_bottom / 2.16) * 2.16}]
 set column_lefts [list $core_left [expr {$core_left + $counter_width + $column_channel}]]
 
 foreach column {0 1} {
@@ -60,7 +69,7 @@ foreach column {0 1} {
     set y $column_bottom
     foreach name [list [lindex $counters [expr {2 * $column + 1}]] [lindex $counters [expr {2 * $column}]]] {
         place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
-        set y [expr {$y + $counter_height}]
+        set y [expr {$y + $counter_height + $macro_gap}]
     }
     place_macro -macro_name [lindex $tables $column] -location [list $x $y] -orientation MY -exact
 }
@@ -76,9 +85,9 @@ proc place_edge_pins {names edge layer from to} {
     set at $from
     foreach name $names {
         switch $edge {
-            north { place_pin -pin_name $name -layer $layer -location [list $at 230] -force_to_die_boundary }
+            north { place_pin -pin_name $name -layer $layer -location [list $at $::die_height] -force_to_die_boundary }
             south { place_pin -pin_name $name -layer $layer -location [list $at 0] -force_to_die_boundary }
-            east { place_pin -pin_name $name -layer $layer -location [list 100 $at] -force_to_die_boundary }
+            east { place_pin -pin_name $name -layer $layer -location [list $::die_width $at] -force_to_die_boundary }
         }
         set at [expr {$at + $step}]
     }
@@ -91,18 +100,17 @@ proc bus_bits {name msb} {
     return $bits
 }
 
-# The packet pins need more width than the data path has, so they also run above and
-# below the inner SRAM column, where the rows are full.
-set clock_x 50.0
-set packet_west [expr {[lindex $column_lefts 1] + 0.5}]
+# The packet pins span the data path east of the SRAM columns, split evenly around the clock.
+set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+set packet_west [expr {[lindex $column_lefts 1] + $counter_width + 0.5}]
 set packet_east [expr {$core_right - 0.5}]
 
 # clock at the north centre
-place_pin -pin_name clk -layer M5 -location [list $clock_x 230] -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -force_to_die_boundary
 
 # packet in, north
 set packet_in [concat [bus_bits in_data 511] [bus_bits in_meta 63] [bus_bits in_empty 5] in_eop in_sop in_valid]
-set split [expr {int(($clock_x - $packet_west) / 0.096) - 4}]
+set split [expr {round([llength $packet_in] * ($clock_x - 0.48 - $packet_west) / ($packet_east - $packet_west - 0.96))}]
 place_edge_pins [lrange $packet_in 0 $split-1] north M5 $packet_west [expr {$clock_x - 0.48}]
 place_edge_pins [lrange $packet_in $split end] north M5 [expr {$clock_x + 0.48}] $packet_east
 

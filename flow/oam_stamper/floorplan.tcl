@@ -147,62 +147,6 @@ foreach channel $channels {
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
-# spine regions: time north of the pll, registers south of it
-proc spine_region {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[box_dbu $box]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
-}
-spine_region time_region [list $spine_left [lindex $halo_box 3] $spine_right $die_height] \
-  {u_tod_counter* u_time_fanout*}
-spine_region register_region [list $spine_left 0 $spine_right [lindex $halo_box 1]] \
-  {u_reg_bridge* u_bus_fanout*}
-
-# Only registers keep their module's name after synthesis. A gate joins a region when every
-# grouped cell that it shares a net with lies in that region, repeated until none joins, so
-# that the logic between a unit's registers moves with them. Nets of more than 16 pins, such
-# as resets and enables, take no part.
-for {set pass 0} {$pass < 20} {incr pass} {
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set groups {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set group [[$other getInst] getGroup]
-        if {$group ne "NULL" && $group ni $groups} {
-          lappend groups $group
-        }
-      }
-    }
-    if {[llength $groups] == 1} {
-      [lindex $groups 0] addInst $inst
-      incr joined
-    }
-  }
-  if {$joined == 0} {
-    break
-  }
-}
-foreach group [$block getGroups] {
-  puts "region [$group getName]: [llength [$group getInsts]] instances"
-}
-
 puts [format "die %.3f x %.3f um, channels %.3f and %.3f um, spine %.3f um, bands %.3f um" \
   $die_width $die_height [expr {$x_w1 - $x_w2 - $pipe_width}] [expr {$x_e2 - $x_e1 - $pipe_width}] \
   [expr {$spine_right - $spine_left}] $band]

@@ -59,9 +59,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $index: [llength $ordered] flops"
 }
 
-# electrical repair and legal places
+# electrical and timing repair, legal places
+# Nets to the outer partitions cross up to 250 um of band and channel, so long wires are
+# cut into buffered pieces before timing repair. As in the partition, timing repair only
+# sizes and buffers.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 80
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 

@@ -22,3 +22,39 @@ puts $summary
 set stream [open $::env(TOP_REPORTS)/timing_$mode.txt w]
 puts $stream $summary
 close $stream
+
+# figures of the top's own cells, over the rows of the spine and the bands
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    continue
+  }
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set stream [open $::env(TOP_REPORTS)/5_place_$mode.figures w]
+puts $stream [format "cells %d" $cells]
+puts $stream [format "cell_area_um2 %.1f" $area]
+puts $stream [format "row_area_um2 %.1f" $row_area]
+puts $stream [format "utilization_pct %.1f" [expr {100 * $area / $row_area}]]
+puts $stream [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $stream [format "wns_ps %.1f" [sta::time_sta_ui $setup_wns]]
+puts $stream [format "tns_ps %.1f" [sta::time_sta_ui $setup_tns]]
+puts $stream [format "hold_wns_ps %.1f" [sta::time_sta_ui $hold_wns]]
+close $stream
