@@ -7,6 +7,13 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# the forwarded core clock on its output port, timed with the core clock's limits
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["func"]
+period_ns = 0.9142857
+uncertainty_ns = [0.008, 0.027]
+
 # scan ports in func: the chains face spine and partition registers at half the core period
 [[timing.port]]
 name = "scan_en"
