@@ -67,7 +67,7 @@ Bench runs are named by their plusargs, and the project's scripts by path.
      - The project's own SRAM models replace the word on a write, in RTL and netlist
        runs.
      - ``+test=histogram`` (counts past 2, counts after a clear), sign-off netlist runs
-       from random starts, ``scripts/reset_xcheck.sh``
+       from random starts, ``make reset-xcheck``
      - fixed
    * - DR-7
      - With the idle cycle missing, two traced packets one cycle apart put a write and
@@ -85,15 +85,18 @@ Bench runs are named by their plusargs, and the project's scripts by path.
      - Partition budgets of 425 ps in and 510 ps out (25 ps band, 30 ps offset). The top
        tree balances the spine registers against each partition's pin arrival plus its
        insertion delay within 30 ps.
-     - ``scripts/flat_timing.tcl`` at the slow and fast corners in both modes,
-       ``scripts/hier_skew.tcl``, after routing
-     - fixed
+     - the early constraint check of both levels in CI holds each level to its budgets;
+       flat timing across both levels at the slow and fast corners in both modes, and the
+       skew through the hierarchy, follow the clock trees and routing
+     - open: budgets in place, flat timing not run yet
    * - DR-9
      - At 92 x 230 um the macros and about 7,400 scan flops left about 0.086 um2 for
        each other cell, so growth took utilization to about 52.8%.
      - medium
-     - Outline of 100 x 230 um, confirmed from the first placed area at RTL freeze.
-     - ``scripts/floorplan_check.tcl`` on every placed partition in CI
+     - First outline of 100 x 230 um, set from the first placed area. That placement
+       reached 55.9%, so the outline is 115 x 230 um (48.4% at placement).
+     - ``scripts/partition_utilization.tcl`` on the placed partition in CI
+       (``make check-utilization``)
      - fixed
    * - R2-1
      - The packet ports were timed to a core clock that never left the block. The PLL,
@@ -103,9 +106,9 @@ Bench runs are named by their plusargs, and the project's scripts by path.
      - ``core_clk_out`` from a tap of the balanced tree, with its offset to the port
        registers held within 30 ps and the packet windows given against it in the
        integration notes.
-     - ``scripts/clock_out_phase.tcl`` after clock tree synthesis,
-       ``scripts/flat_timing.tcl``
-     - not built yet (port in place, tree planned)
+     - a check of the phase of ``core_clk_out`` against the mean arrival at the port
+       registers, and flat timing, once the clock trees are built
+     - not built yet (port and constraints in place, tree planned)
    * - R2-2
      - The core clock stops during a pipe read. The register domain waits for an idle
        core half that never clocks again, so ``PLL_CTRL`` cannot be written, and a

@@ -60,7 +60,7 @@ Ports                    Requirement or guarantee, from a rising edge of ``core_
 
 The wire between the block's pins and the scheduler's or receiver's registers, and the
 insertion delay of their own clock trees, are the integrator's. The offset d is measured
-after clock tree synthesis by ``scripts/clock_out_phase.tcl`` at the slow, typical and
+after clock tree synthesis by the project's phase check at the slow, typical and
 fast corners, which fails when its magnitude exceeds 30 ps. The clock trees are not built yet, so
 no measured offset is given here.
 
@@ -106,7 +106,7 @@ of ``reg_clk`` at the port registers inside the block. That arrival lags the ``r
 pin by the insertion delay of the block's register clock tree, so the requester must
 hold its outputs for that long after the edge at the pin and must allow the same delay
 on ``reg_ack`` and ``reg_rdata``. The figure comes from the flat timing run
-(``scripts/flat_timing.tcl``) once the tree is built.
+(flat timing across both levels) once the tree is built.
 
 The port never blocks. An access to a core-domain register while the core domain is in
 reset or the PLL is unlocked is acknowledged at once with data 0 and sets
@@ -189,7 +189,7 @@ deliver the nominal supply at the bumps. The PLL draws 4 mW (6.35 mA at 0.63 V) 
 The power of the block is 92 mW for the 24 SRAMs, as an estimate from their abstract
 models, 4 mW for the PLL, and the logic power that the sign-off power check reports on
 the workload's activity. The static drop of each rail is reported by the sign-off IR
-check at each level and added up by ``scripts/ir_total.tcl``.
+check at each level and added up per rail by the project's own check.
 
 
 Hand-off views

@@ -723,20 +723,24 @@ crossings, timing in both modes at the slow and fast corners with extracted para
 port budgets, electrical rules, placement, routing, the power grid, static IR drop, DRC
 and LVS, at each level. The project's own scripts cover the rest:
 
-==================================  ===========================================================================
-Script                              Checks
-==================================  ===========================================================================
-``scripts/floorplan_check.tcl``     utilization, keep-outs and the PLL halo, pin sides, macro orientation,
-                                    channel widths, routing layers and scan chains of a placed design, in CI
-``scripts/flat_timing.tcl``         flat timing across both levels in both modes at the slow and fast corners,
-                                    with the top's port budgets
-``scripts/hier_skew.tcl``           skew through the hierarchy and the clock offset between the levels
-``scripts/clock_out_phase.tcl``     offset of ``core_clk_out`` against the mean arrival at the port registers
-``scripts/ir_total.tcl``            total static drop per rail, partition and top added, and the ``VDDPLL`` drop
-``scripts/vt_share.tcl``            SLVT share of the cells at each level
-``scripts/scan_shift.sh``           scan shift simulation through every chain
-``scripts/reset_xcheck.sh``         four-state simulation in which no control output is unknown after reset
-==================================  ===========================================================================
+=======================================  ======================================================================
+Check                                    Content
+=======================================  ======================================================================
+``scripts/partition_utilization.tcl``    utilization of the placed partition, SRAMs counted, in CI
+``scripts/channel_widths.tcl``           widths of the channels between the partitions at the top, in CI
+``scripts/pll_halo.tcl``                 no cell within the PLL halo, and no signal wire below M8 over the
+                                         PLL once routed, in CI
+``scripts/floorplan_targets.tcl``        keep-outs, pin sides, macro orientation, routing layers and scan
+                                         chains of a placed design, in CI
+``scripts/slvt_share.py``                SLVT share of the cells over both levels, in CI
+``make scan-shift``                      shift simulation through every chain of a placed netlist
+``make reset-xcheck``                    four-state simulation of the top in which no control output is
+                                         unknown after reset
+flat timing, skew through the            planned with the clock trees and routing: flat timing across both
+hierarchy, ``core_clk_out`` phase,       levels in both modes at the slow and fast corners, skew through the
+total IR drop per rail                   hierarchy, the offset of ``core_clk_out`` against the mean arrival at
+                                         the port registers, and the partition's and top's drops added per rail
+=======================================  ======================================================================
 
 No figure in this specification is a measured result. The results of these checks are
 recorded with the runs that produced them.
