@@ -6,11 +6,13 @@ include flow/stamp.mk
 include tools/tools.mk
 -include tools/back.mk
 -include tools/verify.mk
+-include tools/top_back.mk
 -include tb/bench.mk
 include tools/simulator.mk
 -include flow/pipe.mk
 -include flow/pipe_back.mk
 -include flow/top.mk
+-include flow/top_back.mk
 -include scripts/checks.mk
 -include scripts/verify.mk
 include tools/equiv.mk
