@@ -2,6 +2,9 @@ include = "signoff/oam_stamper.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+pipe_views = "build/pipe"
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"
@@ -12,6 +15,13 @@ gds = "build/top/final.gds"
 name = "core_clk_out"
 modes = ["func"]
 period_ns = 0.9142857
+uncertainty_ns = [0.008, 0.027]
+
+# the PLL's reference also reaches the lock synchronizer's arc in shift
+[[timing.clock]]
+name = "ref_clk"
+modes = ["shift"]
+period_ns = 6.4
 uncertainty_ns = [0.008, 0.027]
 
 # scan ports in func: the chains face spine and partition registers at half the core period
@@ -47,9 +57,9 @@ sdc = ["constraints/oam_stamper.shift.sdc"]
 
 [[macro]]
 name = "oam_pipe"
-lef = "build/pipe/oam_pipe.lef"
+lef = "$pipe_views/oam_pipe.lef"
 gds = "build/pipe/final.gds"
-lib = { SS = "build/pipe/oam_pipe_SS.lib", TT = "build/pipe/oam_pipe_TT.lib", FF = "build/pipe/oam_pipe_FF.lib" }
+lib = { SS = "$pipe_views/oam_pipe_SS.lib", TT = "$pipe_views/oam_pipe_TT.lib", FF = "$pipe_views/oam_pipe_FF.lib" }
 
 [[macro]]
 name = "oam_pll"
