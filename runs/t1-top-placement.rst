@@ -1,6 +1,12 @@
 Top, first placements
 =====================
 
+The top's own logic synthesizes to 4,575 cells, 1,508 of them registers, against the
+15,000 that the plan estimated for the spine. The difference is the plan's estimate: the
+time-of-day counter, the bridge, the time delivery and the bus fan-out hold what the
+specification asks of them, and no logic was added to reach a size. The partition
+synthesizes to 31,845 cells against 25,000 (record p1).
+
 The top was placed with the partition's placement-time abstract, four partitions in one
 row (R0, R0, MY, MY), the PLL at the spine centre with its 10 um halo and a routing
 blockage from M1 to M7 over it, and the spine's own 5,764 cells. The time-of-day logic and
