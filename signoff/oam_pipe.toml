@@ -110,4 +110,6 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # the bench's top holds the PLL, which this level only simulates
 [[macro]]
 name = "oam_pll"
+lef = "views/oam_pll.lef"
+lib = { SS = "views/oam_pll_ss.lib", TT = "views/oam_pll_tt.lib", FF = "views/oam_pll_ff.lib" }
 model = ["views/oam_pll_model.sv"]

@@ -407,9 +407,17 @@ package oam_ref_pkg;
         miss_or_drop++;
         return;
       end
+      // an update during a clear is dropped before its lookup, so a miss counts as a drop
+      if (clear_state == 1) begin
+        drop++;
+        return;
+      end
       found = lookup(spi, set);
       if (found == 0) begin
-        miss++;
+        if (clear_state == 2)
+          miss_or_drop++;
+        else
+          miss++;
         return;
       end
       if (found == 2) begin
@@ -417,10 +425,6 @@ package oam_ref_pkg;
         return;
       end
       memory = bin / 4;
-      if (clear_state == 1) begin
-        drop++;
-        return;
-      end
       if (clear_state == 2) begin
         maybe[set * 16 + bin]++;
         loose_drop++;

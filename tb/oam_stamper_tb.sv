@@ -790,6 +790,8 @@ module oam_stamper_tb;
       foreach (table_written[p][i]) begin
         pipe_check(p, table_written[p][i], 1);
         pipe_check(p, table_written[p][i] + 'h200);
+        pipe_check(p, table_written[p][i] ^ 'h100);
+        pipe_check(p, (table_written[p][i] ^ 'h100) + 'h200);
       end
       for (int n = 0; n < 2; n++) begin
         int address;
@@ -1112,8 +1114,164 @@ module oam_stamper_tb;
     drain();
     pipe_write(2, REG_CTRL, 32'h3);
     pipe_write(0, REG_CTRL, 32'h3);
+    record_offsets();
+    long_tlvs();
+    tlv_chains();
+    cut_options();
     for (int q = 0; q < 4; q++)
       tx.random_mix(q, 10);
+  endtask
+
+  // a traced packet whose option follows TLVs of the given value lengths
+  function automatic packet placed_packet(int p, bit [23:0] trace_type, int lead[$], bit decoy);
+    option_plan o;
+    packet pk;
+    o = tx.plan_for(p, 150 + $urandom_range(150), 4);
+    o.trace_type = trace_type;
+    o.lead = lead;
+    o.decoy = decoy;
+    o.ttl = 6'($urandom);
+    o.remaining = 8 + $urandom_range(20);
+    o.trace_data = 4 * $urandom_range(2);
+    pk = tx.build(o, p);
+    pk.meta = {tx.ingress_for(tx.random_delay(), tx.plan[p].size()), 24'($urandom), 8'($urandom)};
+    return pk;
+  endfunction
+
+  // every field at every word slot of the beat, with random queue depths and node data
+  task automatic record_offsets();
+    bit [23:0] kinds[14];
+    kinds = '{24'h020000, 24'h420000, 24'h220000, 24'h120000, 24'h0A0000, 24'h3A8000, 24'hFA0000, 24'hFA8000,
+              24'h7A8000, 24'h028000, 24'h400000, 24'h008000, 24'h600000, 24'h380000};
+    configure_pipes();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 14; k++)
+        for (int slot = 0; slot < 16; slot++) begin
+          int lead[$];
+          int offset;
+          offset = 4 * ((slot + k + p) % 16) + (k % 3 == 0 ? 64 * $urandom_range(1) : 0);
+          if (offset >= 8 && $urandom_range(1)) begin
+            int first;
+            first = 4 * $urandom_range(offset / 4 - 1, 1);
+            lead = '{first - 4, offset - first - 4};
+          end else if (offset >= 4)
+            lead = '{offset - 4};
+          tx.offer(p, placed_packet(p, kinds[k], lead, 0), $urandom_range(3) == 0);
+        end
+    drain();
+  endtask
+
+  // options near the end of packets of one and two beats, whole or cut by the end;
+  // unsupported bits one at a time; malformed options that would also overflow
+  task automatic cut_options();
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 24; n++) begin
+        option_plan o;
+        int start;
+        start = 22 + 4 * $urandom_range(26, n < 8 ? 0 : 10);
+        o = tx.plan_for(p, 0, 8);
+        o.lead.delete();
+        if (start > 22)
+          o.lead.push_back(start - 26);
+        o.length = start + 6 + $urandom_range(12);
+        if (o.length > 128)
+          o.length = 128;
+        tx.offer_plan(p, o, $urandom_range(1));
+      end
+    for (int bit_number = 5; bit_number < 24; bit_number++)
+      if (bit_number != 6 && bit_number != 8) begin
+        option_plan o;
+        int p;
+        p = bit_number % 4;
+        o = tx.plan_for(p, 150, 8);
+        o.trace_type = 24'hC00000 | (24'h800000 >> bit_number);
+        tx.offer_plan(p, o);
+      end
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 3; q++) begin
+        option_plan o;
+        o = tx.plan_for(p, 150, 12);
+        o.remaining = 0;
+        if (q == 0)
+          o.tlv_length = 4;
+        else if (q == 1)
+          o.nsh_length = 1;
+        else
+          o.option_class = ~o.option_class;
+        tx.offer_plan(p, o);
+      end
+    drain();
+  endtask
+
+  // chains of short TLVs up to an option anywhere in the window, some with keys one bit
+  // away from the match value, under a random match value and then its complement
+  task automatic tlv_chains();
+    bit [23:0] saved[4];
+    bit [23:0] kinds[6];
+    bit [23:0] chosen[4];
+    kinds = '{24'hFA0000, 24'h380000, 24'h420000, 24'h7A8000, 24'h008000, 24'hC00000};
+    for (int p = 0; p < 4; p++) begin
+      saved[p] = model[p].match;
+      chosen[p] = 24'($urandom);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int p = 0; p < 4; p++)
+        pipe_write(p, REG_MATCH, phase == 0 ? chosen[p] : ~chosen[p]);
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < 100; n++) begin
+          option_plan o;
+          packet pk;
+          int target;
+          int total;
+          o = tx.plan_for(p, 150 + $urandom_range(150), 4);
+          o.trace_type = kinds[$urandom_range(5)];
+          o.decoy = 1;
+          o.later = $urandom_range(3) == 0;
+          o.ttl = 6'($urandom);
+          target = 4 * $urandom_range(26);
+          total = 0;
+          while (total < target) begin
+            int words;
+            int length;
+            words = $urandom_range((target - total) / 4 - 1 < 10 ? (target - total) / 4 - 1 : 10);
+            length = 4 * words - (words > 0 && $urandom_range(3) == 0 ? $urandom_range(3, 1) : 0);
+            o.lead.push_back(length);
+            o.lead_key.push_back($urandom_range(2) == 0 ? model[p].match ^ (24'd1 << $urandom_range(23)) :
+                                                           {8'h22, 16'h0100 + 16'(o.lead.size())});
+            total += 4 + 4 * words;
+          end
+          pk = tx.build(o, p);
+          pk.meta = {tx.ingress_for(tx.random_delay(), tx.plan[p].size()), 24'($urandom), 8'($urandom)};
+          tx.offer(p, pk, $urandom_range(1));
+        end
+      drain();
+    end
+    for (int p = 0; p < 4; p++)
+      pipe_write(p, REG_MATCH, saved[p]);
+  endtask
+
+  // TLVs that jump far ahead, over values that look like the option. The first of each group
+  // lands the option on the last start in the window (byte 126), and the second from the
+  // second beat lands exactly one beat beyond it
+  task automatic long_tlvs();
+    for (int p = 0; p < 4; p++)
+      for (int first = 0; first <= 96; first += 4)
+        for (int n = 0; n < 3; n++) begin
+          int lead[$];
+          int length;
+          if (n == 0)
+            length = 100 - first;
+          else if (n == 1 && first >= 40)
+            length = 164 - first;
+          else
+            length = 64 + 4 * $urandom_range(15);
+          if (first == 0)
+            lead = '{length};
+          else
+            lead = '{first - 4, length};
+          tx.offer(p, placed_packet(p, 24'hFA0000, lead, 1), 0);
+        end
+    drain();
   endtask
 
   task automatic test_histogram();
@@ -1171,11 +1329,17 @@ module oam_stamper_tb;
       model[p].hist.settle();
 
     // clear with updates during it, then the same paths count from zero
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       longint first;
       longint last;
       bit [31:0] busy;
       int polls;
+
+      // the last write to each counter memory before the clear carries four nonzero bins
+      for (int bin = 0; bin < 16; bin++)
+        tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, 5), tx.delay_in_bin(bin)), 1);
+      drain();
+
       reg_write(pipe_address(p, REG_HIST_CLEAR), 32'h1);
       first = access_req_cycle;
       last = access_ack_cycle;
@@ -1200,6 +1364,24 @@ module oam_stamper_tb;
       drain();
     end
 
+    // missing idle cycles on every counter memory of every pipe
+    for (int p = 0; p < 4; p++)
+      for (int memory = 0; memory < 4; memory++)
+        for (int n = 0; n < 4; n++) begin
+          int first_bin;
+          int second_bin;
+          first_bin = 4 * memory + $urandom_range(3);
+          second_bin = n == 3 ? 4 * ((memory + 1) % 4) + $urandom_range(3) : 4 * memory + $urandom_range(3);
+          tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, memory), tx.delay_in_bin(first_bin)), 0);
+          tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, n == 1 ? memory + 1 : memory), tx.delay_in_bin(second_bin)),
+                  n == 2 ? 0 : 1 + $urandom_range(2));
+          if (n == 2)
+            tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, memory), tx.delay_in_bin(first_bin)), 2);
+        end
+    drain();
+    for (int p = 0; p < 4; p++)
+      model[p].hist.settle();
+
     // binning off
     pipe_write(2, REG_CTRL, 32'h1);
     for (int n = 0; n < 6; n++)
@@ -1215,6 +1397,14 @@ module oam_stamper_tb;
         tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, n % 3), 100 + 10 * (n % 8)), 1);
     for (int n = 0; n < 10; n++)
       read_in_traffic(3 - n % 2, REG_HIST + 16 * (16 * (3 - n % 2) + n % 3) + 6);
+    drain();
+
+    // reads of other words in a counter memory that updates keep busy
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 200; n++)
+        tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, n % 3), 64 + $urandom_range(191)), 1);
+    for (int n = 0; n < 8; n++)
+      read_in_traffic(n % 4, REG_HIST + 16 * (16 * (n % 4) + 3 + n / 4) + 4 + $urandom_range(3));
   endtask
 
   task automatic test_framing();
@@ -1311,6 +1501,23 @@ module oam_stamper_tb;
     timed_traffic(20);
     check_snapshot();
 
+    // adjusts that wrap the second at the reset increment, whose fraction carries in most cycles
+    for (int i = 0; i < 6; i++) begin
+      int amount;
+      int now;
+      now = int'(tod.at(cycle).ns);
+      if (now < 100_000_000)
+        amount = -now - 1_000_000 - int'($urandom_range(900_000_000 - now));
+      else
+        amount = 1_000_000_000 - now + 1_000_000 + int'($urandom_range(now - 2_000_000));
+      spine_write(REG_ADJ_NS, 32'(amount));
+      spine_write(REG_TOD_CMD, 32'h2);
+      check_adjust(32'(amount));
+      tod.forget();
+      anchor_time();
+    end
+    timed_traffic(4);
+
     // another increment
     drain();
     tod.forget();
@@ -1406,6 +1613,32 @@ module oam_stamper_tb;
     anchor_time();
     for (int p = 0; p < 4; p++)
       tx.random_mix(p, 15);
+
+    // outputs quiet from the third core_clk edge, then STATUS.core_reset in the cycles after the release
+    for (int p = 0; p < 4; p++)
+      tx.random_mix(p, 30);
+    core_cycles(100 + $urandom_range(100));
+    @(posedge core_clk_out);
+    #(0.3ns);
+    core_rst_n = 0;
+    core_down();
+    quiet_from = cycle + 3;
+    tx.clear_plans();
+    repeat (16)
+      @(posedge reg_clk);
+    #(0.2ns);
+    core_rst_n = 1;
+    core_up(0);
+    reg_access(0, {3'd0, 13'(REG_STATUS)}, 0, value, acked, 0, 1);
+    if (!acked || value !== {23'h0, rejected_model, 8'h03})
+      fail($sformatf("STATUS sampled at the first reg_clk edge after a core reset: acknowledged %0d, data %h", acked,
+                     value));
+    status_check({23'h0, rejected_model, 8'h01}, "status from the third reg_clk edge after a core reset");
+    wait_core_ready();
+    configure_pipes();
+    anchor_time();
+    for (int p = 0; p < 4; p++)
+      tx.random_mix(p, 10);
   endtask
 
   // register reset alone, in mid-traffic and in mid-access, with the core domain untouched

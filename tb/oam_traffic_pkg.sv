@@ -4,6 +4,7 @@ package oam_traffic_pkg;
   class option_plan;
     int length = 150;
     int lead[$];
+    bit [23:0] lead_key[$];
     bit option = 1;
     bit [15:0] option_class = 16'h0000;
     bit [7:0] option_type = 8'h01;
@@ -15,6 +16,7 @@ package oam_traffic_pkg;
     int nsh_extra = 0;
     int nsh_length = -1;
     bit later = 0;
+    bit decoy = 0;
     int tail = 1;
     bit [5:0] ttl = 6'd40;
     bit [23:0] spi = 24'h123456;
@@ -93,8 +95,21 @@ package oam_traffic_pkg;
       put_nsh(pk, 0, plan_of.ttl, plan_of.spi, plan_of.version, plan_of.md_type);
       put_ethernet(pk, plan_of.ethertype);
       position = 22;
-      foreach (plan_of.lead[i])
-        position = put_tlv(pk, position, 16'h0100 + 16'(i), 8'h22, plan_of.lead[i]);
+      foreach (plan_of.lead[i]) begin
+        int value_end;
+        if (i < plan_of.lead_key.size())
+          value_end = put_tlv(pk, position, plan_of.lead_key[i][15:0], plan_of.lead_key[i][23:16], plan_of.lead[i]);
+        else
+          value_end = put_tlv(pk, position, 16'h0100 + 16'(i), 8'h22, plan_of.lead[i]);
+        if (plan_of.decoy)
+          for (int n = position + 4; n < value_end; n += 4) begin
+            pk.bytes[n] = plan_of.option_class[15:8];
+            pk.bytes[n + 1] = plan_of.option_class[7:0];
+            pk.bytes[n + 2] = plan_of.option_type;
+            pk.bytes[n + 3] = 8'h08;
+          end
+        position = value_end;
+      end
       if (plan_of.option) begin
         int node_length;
         int option_length;
@@ -188,14 +203,16 @@ package oam_traffic_pkg;
       return 32'(value);
     endfunction
 
-    function int random_delay();
-      int bin;
-      bin = $urandom_range(15);
+    function int delay_in_bin(int bin);
       if (bin == 0)
         return $urandom_range(1);
       if (bin == 15)
         return 32768 + $urandom_range(200000);
       return (1 << bin) + $urandom_range((1 << bin) - 1);
+    endfunction
+
+    function int random_delay();
+      return delay_in_bin($urandom_range(15));
     endfunction
 
     function packet untraced(int p, int length);
