@@ -1999,6 +1999,9 @@ module oam_stamper_tb;
         repeat ($urandom_range(6, 2))
           @(posedge core_clk_out);
         ref_running = 0;
+        // the PLL finishes its burst of seven cycles and drops lock within one and a half
+        // reference periods, so the core clock is only known to be stopped after that
+        #(12ns);
         clock_stopped = 1;
         core_down();
         tx.clear_plans();
