@@ -63,6 +63,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Nets to the outer partitions cross up to 250 um of band and channel, so long wires are
 # cut into buffered pieces before timing repair. As in the partition, timing repair only
 # sizes and buffers.
+buffer_ports
 estimate_parasitics -placement
 repair_design -max_wire_length 80
 repair_timing -setup -skip_pin_swap

@@ -1,0 +1,130 @@
+source flow/common/views.tcl
+
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [concat [dict get $cell_libs $corner] [list $::env(PIPE_LIB_$corner) $::env(PLL_LIB_$corner)]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(STAGE_DB_IN)
+source flow/common/layout.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# supply stacks under the edge pins
+# The grid joins the rails to every M7 strap with a stack of vias. The stacks on the die's
+# north and south edge rails lie on the packet ports' M5 pins, and are taken out wherever
+# they come within 0.3 um of a port. The edge rails keep their stacks in the spine and the
+# channels.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set spacing [expr {round(0.3 * $dbu)}]
+set zones {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+                lappend zones [list [expr {[$box xMin] - $spacing}] [$box yMin] [expr {[$box xMax] + $spacing}] [$box yMax]]
+            }
+        }
+    }
+}
+
+proc strap_spans {} {
+    set spans {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                    lappend spans [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+set stacks {}
+foreach span [strap_spans] {
+    lassign $span strap_left strap_right
+    foreach zone $zones {
+        lassign $zone x1 y1 x2 y2
+        if {$strap_right >= $x1 && $strap_left <= $x2} {
+            lappend stacks [list $strap_left $y1 $strap_right $y2]
+        }
+    }
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M7 M8 M9}} {
+                continue
+            }
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] in {M7 M8}} {
+                    continue
+                }
+            }
+            set x [$box xCenter]
+            foreach stack $stacks {
+                lassign $stack x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "supply shapes taken out under edge pins: $removed"
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -dont_require_terminals
+}
+
+# global route
+global_route -verbose -congestion_report_file $::env(TOP_REPORTS)/7_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# timing repair on the global routes
+# Hold waits for extracted wires, because global routes read the long spine tree up to
+# 30 ps later than extraction does and so hide the misses into the partitions.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/7_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# antennas
+# The kit's technology LEF has no antenna rules, so this finds nothing by construction.
+check_antennas -report_file $::env(TOP_REPORTS)/7_route_antennas.rpt
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# hold repair on extracted wires
+# Above M7 the platform gives no resistance, which stops extraction on the grid.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+drt::check_drc -output_file $::env(TOP_REPORTS)/7_route_drc.rpt
+
+global_connect
+write_db $::env(STAGE_DB)
