@@ -26,3 +26,19 @@ The reset input is not registered at the partition boundary. Hold at FF is about
 against the 4 to 6 ps that flat timing at the top is known to lose. The SRAMs are empty
 cells in the GDS, because the kit ships no fakeram layout here. Antennas were not judged,
 since the kit has no antenna rules.
+
+The run was repeated after the realigner's output word got its reset (record b1), which
+the first synthesis had missed because the file changed while the synthesis read it. The
+content stamp of that stage was removed by hand to force the rerun.
+
+=================================  ================
+Figure                             Routed, filled
+=================================  ================
+cells (no fill, no taps)           39,610
+utilization                        49.8%
+setup WNS, SS / FF                 +39.1 / +212 ps
+hold WNS, SS / FF                  +24.7 / +8.1 ps
+insertion delay, SS / FF           208 / 129 ps
+flop skew, SS / FF                 15.9 / 14.0 ps
+wire length                        393,905 um
+=================================  ================
