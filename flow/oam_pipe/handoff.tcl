@@ -25,5 +25,6 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name oam_pipe_$corner -cell_name oam_pipe $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
-    write_abstract_lef $::env(VIEW_LEF)
+    # pins keep their own surroundings, so that the top router spaces to them and not to one merged shape
+    write_abstract_lef -bloat_factor 0 -edge_detail 1 $::env(VIEW_LEF)
 }
