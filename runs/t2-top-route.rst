@@ -50,3 +50,37 @@ buffers, most on partition inputs in shift. The delay-line targets (38 ps and 90
 corrections measured on this layout. Flat timing across both levels, DRC, LVS and the
 top's IR drop were not run. The PLL is an empty black box in the GDS, and the SRAMs are
 empty cells, because the kit ships no fakeram layout.
+
+Second route, with the new partition abstract
+---------------------------------------------
+
+The partition's abstract was written again without bloat and with edge detail, and the
+top was routed anew. The router's own check found no marker, and the last setup repair
+kept its rounds.
+
+==========  ================  ===============  ===============  ===============
+Stage       func SS           func FF          shift SS         shift FF
+==========  ================  ===============  ===============  ===============
+final       +10.6 / +48.8 ps  +267.7 / +14.6   +3,482 / +30.2   +4,221 / +2.1
+==========  ================  ===============  ===============  ===============
+
+The spine now sits 27.6 ps after the partition registers at SS (budget 30 ps) and the skew
+across both levels is 59 ps at SS and 37 ps at FF in func. The sign-off command's slack,
+clocks, electrical and routing checks on this database gave:
+
+::
+
+    PASS  slack        42 of 42 items passed, 127 s
+    FAIL  electrical   12 of 13 items passed, 128 s
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: reg_clk, scan_in[10], scan_in[14], scan_in[15], scan_in[22]
+    FAIL  routing      5 of 7 items passed, 352 s
+            fail rules/Lef58EolKeepOut/M4: 144 ...
+            fail rules/Lef58EolKeepOut/M5: 2048 ...
+    PASS  clocks       10 of 10 items passed, 471 s
+
+Setup slack is +25.5 ps and hold +13.7 ps at sign-off. The checker's end-of-line keep-out
+rule on M4 and M5 now marks wires that end next to the partitions' pins, mostly at the
+mirrored copies, which the router's own check did not report. The old abstract traded
+these for 62 spacing markers and a setup miss. The next fix is pin shapes and keep-outs
+in the abstract that both checks read alike, and buffers on the ports that case analysis
+holds. The top is not signed off.
