@@ -67,9 +67,8 @@ $(PIPE_REPORTS)/stages.txt: $(PIPE_FIGURES)
 # abstract and timing views for the top, one corner a session
 $(PIPE)/oam_pipe_%.lib: $(PIPE)/4_place.odb $(call stamp,pipe-abstract,flow/oam_pipe/abstract.tcl $(PIPE_SDC_FUNC) $(PIPE_COMMON))
 	ABSTRACT_CORNER=$* PIPE_SDC=$(PIPE_SDC_FUNC) ABSTRACT_SDC=$(PIPE)/abstract_$*.sdc STAGE_DB_IN=$< ABSTRACT_LIB=$@ \
-	$(if $(filter SS,$*),ABSTRACT_LEF=$(PIPE)/oam_pipe.lef) \
+	$(if $(filter SS,$*),ABSTRACT_LEF=$(PIPE)/oam_pipe_abstract.lef) \
 	$(call layout,flow/oam_pipe/abstract.tcl,$(PIPE_LOGS)/abstract_$*.log)
-$(PIPE)/oam_pipe.lef: $(PIPE)/oam_pipe_SS.lib ;
 
 # picture
 $(PIPE)/place.png: $(PIPE)/place.def $(call stamp,pipe-picture,flow/oam_pipe/picture.tcl $(PIPE_COMMON))

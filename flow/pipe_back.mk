@@ -42,10 +42,14 @@ $(PIPE)/final.gds: $(PIPE)/final.def $(call stamp,pipe-gds,flow/oam_pipe/gds.py)
 define pipe_view
 $(PIPE)/oam_pipe_$(1).lib: $(PIPE)/final.odb $(call stamp,pipe-views,flow/oam_pipe/handoff.tcl $(PIPE_SDC_FUNC) $(PIPE_COMMON))
 	VIEW_CORNER=$(1) PIPE_SDC=$(PIPE_SDC_FUNC) VIEW_SDC=$(PIPE)/views_$(1).sdc STAGE_DB_IN=$$< VIEW_LIB=$$@ \
-	$(if $(filter SS,$(1)),VIEW_LEF=$(PIPE)/oam_pipe.lef) \
+	$(if $(filter SS,$(1)),VIEW_LEF=$(PIPE)/oam_pipe_abstract.lef) \
 	$$(call layout,flow/oam_pipe/handoff.tcl,$(PIPE_LOGS)/views_$(1).log)
 endef
 $(foreach corner,SS TT FF,$(eval $(call pipe_view,$(corner))))
+
+# each pin takes the metal of its own net that the abstract had made an obstruction
+$(PIPE)/oam_pipe.lef: $(PIPE)/oam_pipe_SS.lib $(call stamp,pipe-lef,flow/oam_pipe/abstract_pins.py)
+	$(PYTHON_EXE) flow/oam_pipe/abstract_pins.py $(PIPE)/oam_pipe_abstract.lef $@
 
 # timing of each stage in both modes, one mode a session
 PIPE_BACK_FIGURES := $(foreach stage,5_cts 6_route final,$(foreach mode,func shift,$(PIPE_REPORTS)/$(stage)_$(mode).figures))
