@@ -43,8 +43,13 @@ set clock_mux [[lindex [lsearch -all -inline -not [[$pll_output getNet] getITerm
 set mux_output [$clock_mux findITerm Y]
 set port_net [$mux_output getNet]
 
-# The register clock mux is the one load of the reg_clk port.
-set reg_clock_mux [[lindex [[[$block findBTerm reg_clk] getNet] getITerms] 0] getInst]
+# The register clock mux is the one load of the reg_clk port's buffer.
+set port_buffer [[lindex [[[$block findBTerm reg_clk] getNet] getITerms] 0] getInst]
+foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set reg_clock_mux [$iterm getInst]
+    }
+}
 set reg_clock_net [[$reg_clock_mux findITerm Y] getNet]
 
 # mux beside the pll

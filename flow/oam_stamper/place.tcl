@@ -64,6 +64,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # cut into buffered pieces before timing repair. As in the partition, timing repair only
 # sizes and buffers.
 buffer_ports
+
+# buffer_ports passes over inputs under case analysis, reg_clk and the scan ports among them,
+# so each input still without a buffer of its own gets one here.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name port_buffer
+}
+
 estimate_parasitics -placement
 repair_design -max_wire_length 80
 repair_timing -setup -skip_pin_swap

@@ -13,8 +13,12 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+# The bumps feed M9 alone, which the sign-off extraction gives 0.4 ohm a square, as M8. Their
+# straps are as wide as the layers allow and twice as dense as M7's pairs, so that each bump
+# lands on two or three straps of its net.
+set mesh_pitch 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch $mesh_pitch -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch $mesh_pitch -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
@@ -30,11 +34,11 @@ set pll_box [[[ord::get_db_block] findInst u_pll] getBBox]
 set dbu [[ord::get_db_block] getDefUnits]
 set pll_x [expr {[$pll_box xMin] / double($dbu)}]
 set pll_y [expr {[$pll_box yMin] / double($dbu)}]
-set x_offset [expr {fmod(2.0 - $pll_x + 100 * 10.8, 10.8)}]
-set y_offset [expr {fmod(2.0 - $pll_y + 100 * 10.8, 10.8)}]
+set x_offset [expr {fmod(2.0 - $pll_x + 100 * $mesh_pitch, $mesh_pitch)}]
+set y_offset [expr {fmod(2.0 - $pll_y + 100 * $mesh_pitch, $mesh_pitch)}]
 define_pdn_grid -name pll -macro -instances u_pll -voltage_domains CORE -halo {10 10 10 10} -grid_over_boundary
-add_pdn_stripe -grid pll -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $y_offset -nets {VDDPLL VSS}
-add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $x_offset -nets {VDDPLL VSS}
+add_pdn_stripe -grid pll -layer M8 -width 1.8 -spacing 1.2 -pitch $mesh_pitch -offset $y_offset -nets {VDDPLL VSS}
+add_pdn_stripe -grid pll -layer M9 -width 1.8 -spacing 1.2 -pitch $mesh_pitch -offset $x_offset -nets {VDDPLL VSS}
 add_pdn_connect -grid pll -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
