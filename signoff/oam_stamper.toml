@@ -1,4 +1,4 @@
-include = "signoff/oam_stamper.limits.toml"
+include = ["signoff/oam_stamper.limits.toml", "signoff/oam_stamper.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -80,3 +80,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+# clock-domain crossings: core_clk, reg_clk and the PLL's reference are unrelated
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "u_pll.lock"]
+to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_core_state_sync.*", "u_clock_reset.u_reg_reset_sync.*"]
+reason = "resets assert at once and are released through two stages in the receiving clock; lock holds the core reset until the PLL has locked"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.crossing", "u_reg_bridge.core_ack", "u_reg_bridge.core_busy", "u_pll.lock"]
+reason = "the bridge's request, acknowledge and busy levels of the four-phase handshake, and the PLL lock for the status register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.cross_address", "u_reg_bridge.cross_wdata", "u_reg_bridge.cross_write", "u_reg_bridge.cross_tag"]
+reason = "request words, held from launch until the acknowledge returns, and taken in core_clk only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.core_rdata", "u_reg_bridge.core_ack_tag"]
+reason = "read data and tag, held while the acknowledge is high, and taken in reg_clk only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_bridge.wdata_in*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "last flop of a spine scan chain; scan_out has no receiver outside shift"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pll.clk_out"]
+modes = ["shift"]
+reason = "deselected input of the core clock mux; scan_mode selects scan_clk in shift"
