@@ -11,14 +11,13 @@ PIPE_SDC_FUNC := constraints/oam_pipe.func.sdc
 PIPE_SDC_SHIFT := constraints/oam_pipe.shift.sdc
 PIPE_COMMON := flow/common/views.tcl flow/common/libraries.tcl flow/common/layout.tcl tools/tools.mk
 
-.PHONY: pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-timing pipe-abstract pipe-picture pipe-ci pipe-clean
+.PHONY: pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-timing pipe-picture pipe-ci pipe-clean
 pipe-synth: $(PIPE)/synth.v
 pipe-floorplan: $(PIPE)/1_floorplan.odb
 pipe-grid: $(PIPE)/2_grid.odb
 pipe-scan: $(PIPE)/3_scan.odb
 pipe-place: $(PIPE)/4_place.odb
 pipe-timing: $(PIPE_REPORTS)/stages.txt
-pipe-abstract: $(PIPE)/oam_pipe.lef $(PIPE)/oam_pipe_SS.lib $(PIPE)/oam_pipe_TT.lib $(PIPE)/oam_pipe_FF.lib
 pipe-picture: $(PIPE)/place.png
 pipe-ci: $(PIPE)/ci.pass
 
@@ -63,12 +62,6 @@ $(foreach stage,1_floorplan 3_scan 4_place,$(foreach mode,func shift,$(eval $(ca
 $(PIPE_REPORTS)/stages.txt: $(PIPE_FIGURES)
 	for figures in $^; do printf '%s' "$$(basename $$figures .figures)"; awk '{printf " %s=%s", $$1, $$2}' $$figures; echo; done > $@
 	cat $@
-
-# abstract and timing views for the top, one corner a session
-$(PIPE)/oam_pipe_%.lib: $(PIPE)/4_place.odb $(call stamp,pipe-abstract,flow/oam_pipe/abstract.tcl $(PIPE_SDC_FUNC) $(PIPE_COMMON))
-	ABSTRACT_CORNER=$* PIPE_SDC=$(PIPE_SDC_FUNC) ABSTRACT_SDC=$(PIPE)/abstract_$*.sdc STAGE_DB_IN=$< ABSTRACT_LIB=$@ \
-	$(if $(filter SS,$*),ABSTRACT_LEF=$(PIPE)/oam_pipe_abstract.lef) \
-	$(call layout,flow/oam_pipe/abstract.tcl,$(PIPE_LOGS)/abstract_$*.log)
 
 # picture
 $(PIPE)/place.png: $(PIPE)/place.def $(call stamp,pipe-picture,flow/oam_pipe/picture.tcl $(PIPE_COMMON))

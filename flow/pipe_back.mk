@@ -47,9 +47,10 @@ $(PIPE)/oam_pipe_$(1).lib: $(PIPE)/final.odb $(call stamp,pipe-views,flow/oam_pi
 endef
 $(foreach corner,SS TT FF,$(eval $(call pipe_view,$(corner))))
 
-# each pin takes the metal of its own net that the abstract had made an obstruction
-$(PIPE)/oam_pipe.lef: $(PIPE)/oam_pipe_SS.lib $(call stamp,pipe-lef,flow/oam_pipe/abstract_pins.py)
-	$(PYTHON_EXE) flow/oam_pipe/abstract_pins.py $(PIPE)/oam_pipe_abstract.lef $@
+# each pin takes the metal of its own net that the abstract had made an obstruction, and
+# the vias near the edges join the obstructions
+$(PIPE)/oam_pipe.lef: $(PIPE)/oam_pipe_SS.lib $(PIPE)/final.gds $(call stamp,pipe-lef,flow/oam_pipe/abstract_pins.py)
+	$(PYTHON_EXE) flow/oam_pipe/abstract_pins.py $(PIPE)/oam_pipe_abstract.lef $@ --gds $(PIPE)/final.gds
 
 # timing of each stage in both modes, one mode a session
 PIPE_BACK_FIGURES := $(foreach stage,5_cts 6_route final,$(foreach mode,func shift,$(PIPE_REPORTS)/$(stage)_$(mode).figures))

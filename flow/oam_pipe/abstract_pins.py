@@ -5,11 +5,17 @@ pins' own metal and the wire behind them included. The top router and a fresh ru
 then see a foreign shape at each pin's line end, where the flat layout has one net. An
 obstruction rectangle that overlaps the port of one signal pin on the same layer, and
 no other, is moved into that pin's port. Supply pins keep their obstructions.
+
+The abstract has no cut layers either, so the top router once dropped a via onto a pin 24 nm
+from the partition's own via at its end (V4 spacing, 116 markers). The partition's vias
+within the edge band are taken from its GDS and added as cut obstructions.
 """
 
 import argparse
 import re
 import sys
+
+CUT_LAYERS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0), "V5": (55, 0), "V6": (65, 0)}
 
 RECT = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
@@ -96,10 +102,50 @@ def rewrite(lines, pins, obstructions, owner):
             if not (LAYER.match(line) and index + 1 < len(output) and not RECT.match(output[index + 1]))]
 
 
+def band_cuts(gds, cell_name, band):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(cell_name)
+    if cell is None:
+        sys.exit(f"{gds}: no cell {cell_name}")
+    outline = db.Region(cell.bbox())
+    inner = outline.sized(-round(band / layout.dbu))
+    cuts = []
+    for name, (layer, datatype) in CUT_LAYERS.items():
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        region = db.Region(cell.begin_shapes_rec(index)) & (outline - inner)
+        for box in region.merged().each():
+            box = box.bbox().to_dtype(layout.dbu)
+            cuts.append((name, (box.left, box.bottom, box.right, box.top)))
+    return cuts
+
+
+def add_cuts(lines, cuts):
+    output = []
+    for line in lines:
+        if line.strip() == "OBS" and cuts:
+            output.append(line)
+            for layer in sorted({name for name, _ in cuts}):
+                output.append(f"    LAYER {layer} ;\n")
+                for name, box in cuts:
+                    if name == layer:
+                        output.append("     RECT  {:g} {:g} {:g} {:g} ;\n".format(*box))
+            cuts = []
+            continue
+        output.append(line)
+    return output
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("output")
+    parser.add_argument("--gds", help="the partition's GDS, for the cut layers near its edges")
+    parser.add_argument("--cell", default="oam_pipe")
+    parser.add_argument("--band", type=float, default=1.0, help="depth of the edge band in um")
     args = parser.parse_args()
     with open(args.source) as stream:
         lines = stream.readlines()
@@ -108,6 +154,12 @@ def main():
         sys.exit(f"{args.source}: no pins or no obstructions read")
     owner = claim(pins, obstructions)
     output = rewrite(lines, pins, obstructions, owner)
+    if args.gds:
+        cuts = band_cuts(args.gds, args.cell, args.band)
+        if not cuts:
+            sys.exit(f"{args.gds}: no via within {args.band} um of the edges")
+        output = add_cuts(output, cuts)
+        print(f"{len(cuts)} cut shapes of the edge band added as obstructions")
     with open(args.output, "w") as stream:
         stream.writelines(output)
     print(f"{len(owner)} obstruction shapes moved into the ports of {len(set(owner.values()))} of {len(pins)} pins")
