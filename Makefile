@@ -21,6 +21,7 @@ include tools/simulator.mk
 -include flow/top.mk
 -include flow/top_back.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
 -include scripts/verify.mk
 include tools/equiv.mk
 
@@ -61,6 +62,32 @@ ci-pipe-early: build/pipe/place.def
 
 ci-top-early: build/top/place.def $(addprefix build/pipe/place_views/oam_pipe_,SS.lib TT.lib FF.lib)
 	signoff run signoff/oam_stamper.toml --early build/top/place.def -j $(SIGNOFF_CORES) -D pipe_views=build/pipe/place_views
+
+# sign-off of every level from the sources: both levels to GDS, the command at each level, then
+# the project's own scripts on the final databases
+SIGNOFF_STEPS := signoff-pipe signoff-top check-floorplan check-slvt scan-shift reset-xcheck flat-timing ir-total \
+	check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input
+SIGNOFF_SETTINGS := SCAN_PIPE_NETLIST=$(PIPE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
+.PHONY: signoff signoff-pipe signoff-top
+signoff: pipe-views top-gds
+	@mkdir -p build/signoff/steps && rm -f build/signoff/steps/*.result
+	@for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step $(SIGNOFF_SETTINGS) > build/signoff/steps/$$step.log 2>&1; then \
+			echo "PASS $$step" | tee build/signoff/steps/$$step.result; \
+		else \
+			echo "FAIL $$step (last lines of build/signoff/steps/$$step.log)"; tail -n 25 build/signoff/steps/$$step.log; \
+			echo "FAIL $$step" > build/signoff/steps/$$step.result; \
+		fi; \
+	done
+	@passed=$$(grep -l '^PASS' build/signoff/steps/*.result | wc -l); failed=$$(grep -l '^FAIL' build/signoff/steps/*.result | wc -l); \
+		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+signoff-pipe: pipe-views $(PIPE)/final.gds
+	signoff run signoff/oam_pipe.toml -j $(SIGNOFF_CORES)
+
+# after signoff-pipe, whose report the top's levels check reads
+signoff-top: top-gds
+	signoff run signoff/oam_stamper.toml -j $(SIGNOFF_CORES)
 
 # placement and floorplan steps of CI
 .PHONY: ci-pipe-place ci-floorplan

@@ -58,3 +58,19 @@ check-bad-inputs: | $(CHECKS)
 		$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/bad_targets.log) ); then exit 1; fi
 	if python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) tests/cases/slvt_heavy.v; then exit 1; fi
 	@echo "every check failed on its bad input"
+
+# static IR drop per rail through both levels, from the sign-off runs' voltage files
+IR_TOP_DIR ?= build/signoff/oam_stamper/ir
+IR_PIPE_DIR ?= build/signoff/oam_pipe/ir
+IR_LIMITS := --limit VDD=3 --limit VSS=3 --limit VDDPLL=2:top --ground VSS
+
+.PHONY: ir-total ir-bad-input
+ir-total:
+	python3 scripts/ir_total.py --top $(IR_TOP_DIR) --block $(IR_PIPE_DIR) \
+		--instances u_pipe_w2,u_pipe_w1,u_pipe_e1,u_pipe_e2 $(IR_LIMITS)
+
+# a partition whose own drop takes the sum over the limit
+ir-bad-input:
+	if python3 scripts/ir_total.py --top tests/cases/ir_sum/top --block tests/cases/ir_sum/partition \
+		--instances u_pipe_w2,u_pipe_e1 --limit VDD=3 --limit VSS=3 --ground VSS; then exit 1; fi
+	@echo "the IR sum failed on its bad input"

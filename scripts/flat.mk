@@ -1,0 +1,89 @@
+FLAT_DIR ?= build/flat
+FLAT_LOGS := $(FLAT_DIR)/logs
+
+# routed databases and netlists of both levels
+FLAT_TOP_DB ?= $(TOP)/final.odb
+FLAT_PIPE_DB ?= $(PIPE)/final.odb
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_PIPE_NETLIST ?= $(PIPE)/final.v
+
+# limits of the specification
+FLAT_SKEW_LIMIT_PS := 100
+FLAT_PHASE_LIMIT_PS := 30
+
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing flat-bad-input flat-clean
+
+$(FLAT_LOGS):
+	mkdir -p $@
+
+# parasitics, one SPEF per level and corner
+define flat_spef
+$(FLAT_DIR)/$(1)_$(2).spef: $(3) $(call stamp,flat-extract,scripts/flat_extract.tcl flow/common/views.tcl) | $(FLAT_LOGS)
+	FLAT_DB=$$< FLAT_CORNER=$(2) FLAT_SPEF=$$@ \
+	$$(call layout,scripts/flat_extract.tcl,$(FLAT_LOGS)/extract_$(1)_$(2).log)
+endef
+$(foreach corner,SS FF,$(eval $(call flat_spef,top,$(corner),$(FLAT_TOP_DB))))
+$(foreach corner,SS FF,$(eval $(call flat_spef,pipe,$(corner),$(FLAT_PIPE_DB))))
+
+# $(call flat_session,MODE,CORNER,SDC,CHECKS,LOG,TOP_SPEF,PIPE_SPEF)
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_CHECKS=$(4) FLAT_REPORT=$(basename $(4)).rpt \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PIPE_NETLIST=$(FLAT_PIPE_NETLIST) \
+	FLAT_TOP_SPEF=$(or $(6),$(FLAT_DIR)/top_$(2).spef) FLAT_PIPE_SPEF=$(or $(7),$(FLAT_DIR)/pipe_$(2).spef) \
+	FLAT_PLL_LIB=$(PLL_LIB_$(2)) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_PHASE_LIMIT_PS=$(FLAT_PHASE_LIMIT_PS) \
+	$(call layout,scripts/flat_timing.tcl,$(5))
+
+# timing of both levels, one mode and corner a session
+# A session that runs to its end writes its check lines, passed or failed; any error
+# leaves no file.
+define flat_timing_session
+$(FLAT_DIR)/$(1)_$(2).checks: $(FLAT_DIR)/top_$(2).spef $(FLAT_DIR)/pipe_$(2).spef $(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST) \
+		$(PLL_LIB_$(2)) $(call stamp,flat-timing-$(1),constraints/oam_stamper.$(1).sdc scripts/flat_timing.tcl scripts/flat.mk flow/common/views.tcl) | $(FLAT_LOGS)
+	$$(call flat_session,$(1),$(2),constraints/oam_stamper.$(1).sdc,$$@,$(FLAT_LOGS)/timing_$(1)_$(2).log)
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_timing_session,$(mode),$(corner)))))
+
+# Every session runs, then every check line is shown. A session without its file, a
+# file short of a check line, or a failed line fails the target.
+flat-timing:
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLAT_DIR)/$$session.checks || failed=1; \
+	done; \
+	for session in $(FLAT_SESSIONS); do \
+		checks=$(FLAT_DIR)/$$session.checks; \
+		expected=$$(case $$session in func_*) echo 5;; *) echo 4;; esac); \
+		if [ ! -f $$checks ]; then \
+			echo "check session/$${session/_//}: FAIL no result, see $(FLAT_LOGS)/timing_$$session.log"; failed=1; \
+		elif [ $$(grep -c '^check .*: PASS' $$checks) -ne $$expected ]; then \
+			cat $$checks; failed=1; \
+		else \
+			cat $$checks; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+# The timing session must fail on each bad case: a partition clocked late breaks the
+# skew limit, extra setup uncertainty breaks setup, a partition SPEF of a single net
+# leaves the partitions unannotated, and a missing partition SPEF stops the session.
+FLAT_BAD_SKEW_SDC := tests/cases/flat_late_partition_clock.func.sdc
+FLAT_BAD_SETUP_SDC := tests/cases/flat_setup_margin.func.sdc
+FLAT_BAD_SPEF := tests/cases/flat_partition_one_net.spef
+flat-bad-input: $(FLAT_DIR)/top_SS.spef $(FLAT_DIR)/pipe_SS.spef | $(FLAT_LOGS)
+	rm -f $(FLAT_DIR)/bad_*.checks
+	$(call flat_session,func,SS,$(FLAT_BAD_SKEW_SDC),$(FLAT_DIR)/bad_skew.checks,$(FLAT_LOGS)/bad_skew.log)
+	cat $(FLAT_DIR)/bad_skew.checks
+	grep -q '^check skew/func/SS: FAIL' $(FLAT_DIR)/bad_skew.checks
+	$(call flat_session,func,SS,$(FLAT_BAD_SETUP_SDC),$(FLAT_DIR)/bad_setup.checks,$(FLAT_LOGS)/bad_setup.log)
+	cat $(FLAT_DIR)/bad_setup.checks
+	grep -q '^check setup/func/SS: FAIL' $(FLAT_DIR)/bad_setup.checks
+	$(call flat_session,func,SS,constraints/oam_stamper.func.sdc,$(FLAT_DIR)/bad_parasitics.checks,$(FLAT_LOGS)/bad_parasitics.log,,$(FLAT_BAD_SPEF))
+	cat $(FLAT_DIR)/bad_parasitics.checks
+	grep -q '^check parasitics/func/SS: FAIL' $(FLAT_DIR)/bad_parasitics.checks
+	if ( $(call flat_session,func,SS,constraints/oam_stamper.func.sdc,$(FLAT_DIR)/bad_missing.checks,$(FLAT_LOGS)/bad_missing.log,,$(FLAT_DIR)/missing.spef) ); then exit 1; fi
+	test ! -f $(FLAT_DIR)/bad_missing.checks
+	@echo "flat timing failed on every bad case"
+
+flat-clean:
+	rm -rf $(FLAT_DIR)
