@@ -40,6 +40,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_CHECKS=$(4) FL
 define flat_timing_session
 $(FLAT_DIR)/$(1)_$(2).checks: $(FLAT_DIR)/top_$(2).spef $(FLAT_DIR)/pipe_$(2).spef $(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST) \
 		$(PLL_LIB_$(2)) $(call stamp,flat-timing-$(1),constraints/oam_stamper.$(1).sdc scripts/flat_timing.tcl scripts/flat.mk flow/common/views.tcl) | $(FLAT_LOGS)
+	rm -f $$@
 	$$(call flat_session,$(1),$(2),constraints/oam_stamper.$(1).sdc,$$@,$(FLAT_LOGS)/timing_$(1)_$(2).log)
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_timing_session,$(mode),$(corner)))))

@@ -40,10 +40,21 @@ foreach partition $partitions {
 }
 
 # A top constraint of these kinds on a partition pin was written for the black box view,
-# so the run stops on one until its flat meaning is settled here.
-set stream [open $::env(FLAT_SDC)]
-set text [read $stream]
-close $stream
+# so the run stops on one until its flat meaning is settled here. Constraint files that
+# the SDC sources are read in its place.
+proc sdc_text {file} {
+    set stream [open $file]
+    set lines {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^source\s+(\S+\.sdc)\s*$} $line -> included]} {
+            set line [sdc_text $included]
+        }
+        lappend lines $line
+    }
+    close $stream
+    return [join $lines \n]
+}
+set text [sdc_text $::env(FLAT_SDC)]
 set commands {set_disable_timing|set_clock_latency|set_case_analysis|set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_input_delay|set_output_delay|create_clock|create_generated_clock}
 if {[regexp -line "^\\s*($commands)\\M.*\\mu_pipe_\\w+/" $text line]} {
     error "constraints: a partition pin in '$line'"
@@ -51,12 +62,28 @@ if {[regexp -line "^\\s*($commands)\\M.*\\mu_pipe_\\w+/" $text line]} {
 
 # constraints
 # The top's SDC is read as it stands. Its only pins below the top are the PLL's, and it
-# sets no exception, latency or disabled arc on the partitions. Its at_mean_arrival now
-# averages the registers of both levels, where the top alone averages the spine's. That
-# is the mean of the whole block, from which its port budgets count, so it is kept.
-# The partition's own SDC is not read, since the top drives every partition port.
+# sets no exception, latency or disabled arc on the partitions. Its port budgets count
+# from the mean clock arrival at the spine registers, as at the top alone, so the
+# partitions' registers are kept out of that mean here. The partition's own SDC is not
+# read, since the top drives every partition port.
+set helper {source /opt/signoff/sdc.tcl}
+if {[llength [regexp -all -inline -line "^$helper\$" $text]] != 1} {
+    error "constraints: '$helper' is not in $::env(FLAT_SDC) exactly once"
+}
+set spine_mean {
+rename ::clock_arrival::sinks ::clock_arrival::block_sinks
+proc ::clock_arrival::sinks {clock} {
+    dict map {corner pins} [::clock_arrival::block_sinks $clock] {
+        dict filter $pins script {pin time} { expr {![string match u_pipe_* [get_full_name $pin]]} }
+    }
+}
+}
+set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
+set stream [open $flat_sdc w]
+puts $stream [regsub -line "^$helper\$" $text "$helper\n$spine_mean"]
+close $stream
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
 
 # The SRAMs have a typical view only. The partition's SDC gives their cells 10% in place
 # of 5%, and that derate is carried over, since the flat run reads the SRAMs directly.
