@@ -20,6 +20,7 @@ include tools/simulator.mk
 -include flow/pipe_back.mk
 -include flow/top.mk
 -include flow/top_back.mk
+-include flow/top_views.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/verify.mk
@@ -66,10 +67,10 @@ ci-top-early: build/top/place.def $(addprefix build/pipe/place_views/oam_pipe_,S
 # sign-off of every level from the sources: both levels to GDS, the command at each level, then
 # the project's own scripts on the final databases
 SIGNOFF_STEPS := signoff-pipe signoff-top check-floorplan check-slvt scan-shift reset-xcheck flat-timing ir-total \
-	check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input
+	top-views-check check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input top-views-bad-input
 SIGNOFF_SETTINGS := SCAN_PIPE_NETLIST=$(PIPE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
-.PHONY: signoff signoff-pipe signoff-top
-signoff: pipe-views top-gds
+.PHONY: signoff signoff-pipe signoff-top handoff
+signoff: handoff
 	@mkdir -p build/signoff/steps && rm -f build/signoff/steps/*.result
 	@for step in $(SIGNOFF_STEPS); do \
 		if $(MAKE) --no-print-directory $$step $(SIGNOFF_SETTINGS) > build/signoff/steps/$$step.log 2>&1; then \
@@ -88,6 +89,9 @@ signoff-pipe: pipe-views $(PIPE)/final.gds
 # after signoff-pipe, whose report the top's levels check reads
 signoff-top: top-gds
 	signoff run signoff/oam_stamper.toml -j $(SIGNOFF_CORES)
+
+# views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels
+handoff: pipe-gds pipe-views pipe-handoff-extra top-gds top-views
 
 # placement and floorplan steps of CI
 .PHONY: ci-pipe-place ci-floorplan
