@@ -36,7 +36,9 @@ if {$die_width < $x_e2 + $pipe_width} {
   set die_width [expr {$die_width + 0.054}]
 }
 
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" \
+# The rows stop one row short of the north edge. A rail on the die edge gets no via stack to
+# M7, and the cells along it were fed over 50 um of rail (3.6% VSS drop).
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width [expr {$die_height - 0.27}]" \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 

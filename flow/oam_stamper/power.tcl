@@ -12,9 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
+# Each partition draws its current through its M6 pin straps, so M7 lands on them every 2.7 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0 -nets {VDD VSS}
 # The bumps feed M9 alone, which the sign-off extraction gives 0.4 ohm a square, as M8. Their
-# straps are as wide as the layers allow and twice as dense as M7's pairs, so that each bump
+# straps are as wide as the layers allow, at a 6 um pair pitch, so that each bump
 # lands on two or three straps of its net.
 set mesh_pitch 6.0
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch $mesh_pitch -offset 2.0 -nets {VDD VSS}

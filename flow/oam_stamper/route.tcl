@@ -70,7 +70,7 @@ foreach net_name {VDD VSS} {
                 if {$via eq "NULL"} {
                     set via [$box getBlockVia]
                 }
-                if {[[$via getBottomLayer] getName] in {M7 M8}} {
+                if {[[$via getBottomLayer] getName] in {M1 M7 M8}} {
                     continue
                 }
             }
