@@ -83,12 +83,14 @@ signoff: handoff
 	@passed=$$(grep -l '^PASS' build/signoff/steps/*.result | wc -l); failed=$$(grep -l '^FAIL' build/signoff/steps/*.result | wc -l); \
 		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# SIGNOFF_RECORD=--record writes a level's figures to runs/signoff.csv instead of comparing
+SIGNOFF_RECORD ?=
 signoff-pipe: pipe-views $(PIPE)/final.gds
-	signoff run signoff/oam_pipe.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/oam_pipe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # after signoff-pipe, whose report the top's levels check reads
 signoff-top: top-gds
-	signoff run signoff/oam_stamper.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/oam_stamper.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels
 handoff: pipe-gds pipe-views pipe-handoff-extra top-gds top-views

@@ -83,6 +83,15 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 # clock-domain crossings: core_clk, reg_clk and the PLL's reference are unrelated
 
+# The chains are stitched by placement, so whichever register ends a spine chain meets
+# scan_out, which is timed against core_clk.
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "last flop of a spine scan chain; scan_out has no receiver outside shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "u_pll.lock"]
@@ -106,13 +115,11 @@ reason = "read data and tag, held while the acknowledge is high, and taken in re
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_bridge.wdata_in*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "last flop of a spine scan chain; scan_out has no receiver outside shift"
-
-[[crossing]]
-scheme = "other"
 from = ["u_pll.clk_out"]
 modes = ["shift"]
 reason = "deselected input of the core clock mux; scan_mode selects scan_clk in shift"
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 143040
