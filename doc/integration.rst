@@ -2,7 +2,7 @@
 OAM telemetry stamper: integration notes
 =========================================
 
-The stamper is a hard macro of 490 x 260 um that serves four 512-bit egress pipes at
+The stamper is a hard macro of 549.6 x 260.3 um that serves four 512-bit egress pipes at
 1.09375 GHz. Its own PLL makes the core clock from the 156.25 MHz SerDes reference and
 forwards it as ``core_clk_out``, so the scheduler and the downstream logic time the
 packet ports against the clock that the block uses. The ports and registers are
@@ -16,17 +16,17 @@ The block is placed with its packet inputs facing the scheduler on the north edg
 its packet outputs on the south edge. The pipes lie side by side, pipe 0 at the west
 edge, and each pipe's pins stand directly above or below its partition:
 
-========  =============  ======================================================================
-Pipe      x range (um)   North edge, south edge
-========  =============  ======================================================================
-0 (W2)    0 to 100       ``in0_*``, ``out0_*``
-1 (W1)    110 to 210     ``in1_*``, ``out1_*``
-2 (E1)    280 to 380     ``in2_*``, ``out2_*``
-3 (E2)    390 to 490     ``in3_*``, ``out3_*``
-spine     210 to 280     north: ``ref_clk``, ``core_rst_n``, ``core_clk_out``.
-                         south: register port, ``scan_clk``, ``scan_mode``, ``scan_en``,
-                         ``scan_in``, ``scan_out``
-========  =============  ======================================================================
+========  ===============  ======================================================================
+Pipe      x range (um)     North edge, south edge
+========  ===============  ======================================================================
+0 (W2)    0 to 114.9       ``in0_*``, ``out0_*``
+1 (W1)    124.8 to 239.8   ``in1_*``, ``out1_*``
+2 (E1)    309.8 to 424.7   ``in2_*``, ``out2_*``
+3 (E2)    434.6 to 549.5   ``in3_*``, ``out3_*``
+spine     239.8 to 309.8   north: ``ref_clk``, ``core_rst_n``, ``core_clk_out``.
+                           south: register port, ``scan_clk``, ``scan_mode``, ``scan_en``,
+                           ``scan_in``, ``scan_out``
+========  ===============  ======================================================================
 
 The block routes on M1 to M7 and uses M8 and M9 for its power mesh and the ``VDDPLL``
 feed, so no chip-level wiring crosses it. The port budgets assume that each input is
@@ -60,9 +60,9 @@ Ports                    Requirement or guarantee, from a rising edge of ``core_
 
 The wire between the block's pins and the scheduler's or receiver's registers, and the
 insertion delay of their own clock trees, are the integrator's. The offset d is measured
-after clock tree synthesis by the project's phase check at the slow, typical and
-fast corners, which fails when its magnitude exceeds 30 ps. The clock trees are not built yet, so
-no measured offset is given here.
+on the routed block by the project's flat timing at the slow and fast corners, which fails
+when its magnitude exceeds 30 ps. It is +17.9 ps at SS and +23.0 ps at FF, with
+``core_clk_out`` 403.6 ps and 240.8 ps after the PLL's output edge.
 
 ``core_clk_out`` runs only while the PLL is locked. It is low while the PLL is disabled or
 unlocked, and in ``shift`` mode it carries ``scan_clk``. Logic clocked by it must
@@ -103,10 +103,9 @@ The register port is a four-signal request and acknowledge port on ``reg_clk``
 until it samples the one-cycle ``reg_ack``, and may present the next access in the
 following cycle. The block's budgets are 2.0 ns each way, counted from the mean arrival
 of ``reg_clk`` at the port registers inside the block. That arrival lags the ``reg_clk``
-pin by the insertion delay of the block's register clock tree, so the requester must
-hold its outputs for that long after the edge at the pin and must allow the same delay
-on ``reg_ack`` and ``reg_rdata``. The figure comes from the flat timing run
-(flat timing across both levels) once the tree is built.
+pin by the insertion delay of the block's register clock tree, 494 ps at SS and 282 ps
+at FF, so the requester must hold its outputs for that long after the edge at the pin and
+must allow the same delay on ``reg_ack`` and ``reg_rdata``.
 
 The port never blocks. An access to a core-domain register while the core domain is in
 reset or the PLL is unlocked is acknowledged at once with data 0 and sets
@@ -178,7 +177,8 @@ Net            Feed
 =============  =================================================================================
 ``VDD``        M8 and M9 mesh of the block, fed at bump locations on a grid of about 50 um
 ``VSS``        same mesh, shared by the cells, the SRAMs and the PLL
-``VDDPLL``     two bump points directly above the PLL at (245, 130) um, through M8 and M9 to
+``VDDPLL``     two bump points directly above the PLL at (266.0, 130.2) and (284.0, 130.2) um,
+               through M8 and M9 to
                its M7 pins, kept apart from ``VDD``
 =============  =================================================================================
 
@@ -195,21 +195,30 @@ check at each level and added up per rail by the project's own check.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout (``make handoff``) into
-``build/handoff``:
+``make handoff`` builds every view from a clean checkout. The top's views are in
+``build/top`` and ``build/top/views``, the partition's in ``build/pipe`` and
+``build/pipe/views``:
 
 =================  ==================================================================================
 View               Content
 =================  ==================================================================================
-GDS                the assembled block with its partitions merged, and the PLL's area left for the
-                   clocking team's layout
-LEF                abstract of the block: pins on their edges, obstruction on M1 to M7, power on M8
-                   and M9, the PLL keep-out
-Liberty            timing models at the slow, typical and fast corners
-netlist            Verilog netlist of the final layout, with the partitions as cells
-SPEF               parasitics of the top and of each partition, at each corner
-SDC                constraints of the ``func`` and ``shift`` modes
+GDS                ``final.gds``, the assembled block with its partitions merged, and the PLL's area
+                   left for the clocking team's layout
+LEF                ``oam_stamper.lef``: pins on the north and south edges, the real shapes of a 1 um
+                   band along the edges with their vias, the inside closed, power on M8 and M9
+Liberty            ``oam_stamper_SS.lib``, ``_TT`` and ``_FF``, one corner a session
+netlist            ``oam_stamper.v`` with supply pins, the partitions as cells
+SPEF               ``oam_stamper_<corner>.spef`` and ``oam_pipe_<corner>.spef``
+SDC                ``oam_stamper.func.sdc`` and ``oam_stamper.shift.sdc``
 =================  ==================================================================================
+
+The timing model relates every packet port to ``ref_clk``. The PLL's Liberty has no arc
+from its reference to its output, so for the model the core clock is derived from
+``ref_clk`` times 7 with the PLL's output edge on the reference edge, and the core tree's
+latency is inside the arcs. The model must be timed with propagated clocks: with ideal
+clocks its hold and clock-to-output figures are 430 to 446 ps optimistic. Its arcs are
+within 18 ps of flat timing at SS and 10 ps at FF. The SDC copies source the sign-off
+command's helper for the port budgets (``at_mean_arrival``).
 
 The PLL's own views (``views/oam_pll.lef``, ``views/oam_pll_ss.lib``,
 ``views/oam_pll_tt.lib``, ``views/oam_pll_ff.lib`` and the behavioural model

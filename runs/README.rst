@@ -19,9 +19,11 @@ t1a  oam_stamper, 490.5 x 260.2 um  placement             -553.6 ps  -47,829 ps 
 t1b  oam_stamper, 549.6 x 260.3 um  placement             +64.3 ps   0           -6.0 ps                                         5,904 spine cells       t1
 t2a  oam_stamper, 549.6 x 260.3 um  routed, GDS           -26.7 ps   -161 ps     +17.7 ps (FF)  0         62                     195,720 um of wire      t2
 t2b  oam_stamper, 549.6 x 260.3 um  routed, GDS           +25.5 ps   0           +13.7 ps       0         0 (2,192 at sign-off)  198,820 um of wire      t2
+t3a  oam_stamper, 549.6 x 260.3 um  whole sign-off        +46.0 ps   0           +16.0 ps       0         0                      196,615 um of wire      t3
+t3b  both levels                    make signoff, PASS    +46.0 ps   0           +16.0 ps       0         0                      1,831 um2 spine cells   t3
 ===  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,
 ``b1-first-bench.rst``, ``m1-mutants.rst``, ``p3-partition-signoff.rst``,
-``t2-top-route.rst``. Sign-off figures are in ``signoff.csv``, written by the sign-off
-command with ``--record``.
+``t2-top-route.rst``, ``t3-top-signoff.rst`` and ``f1-rtl-freeze.rst``. Sign-off figures
+are in ``signoff.csv``, written by the sign-off command with ``--record``.

@@ -20,7 +20,7 @@ partition standard cells        6,316.9 um2          ``oam_pipe`` sign-off, 39,6
 partition SRAMs                 6,368.0 um2          4 ``fakeram_256x128``, 2 ``fakeram7_256x34``
 partition core                  112.75 x 227.88 um   25,693.9 um2, 49.8% utilization
 partition outline               114.91 x 230.04 um   26,434.4 um2, core and a 1.08 um ring
-spine standard cells            1,919.3 um2          ``oam_stamper`` sign-off, top cells only
+spine standard cells            1,831.5 um2          ``oam_stamper`` sign-off, top cells only
 top outline                     549.56 x 260.28 um   143,039 um2
 ==============================  ===================  ===========================================
 
