@@ -21,6 +21,7 @@ t2a  oam_stamper, 549.6 x 260.3 um  routed, GDS           -26.7 ps   -161 ps    
 t2b  oam_stamper, 549.6 x 260.3 um  routed, GDS           +25.5 ps   0           +13.7 ps       0         0 (2,192 at sign-off)  198,820 um of wire      t2
 t3a  oam_stamper, 549.6 x 260.3 um  whole sign-off        +46.0 ps   0           +16.0 ps       0         0                      196,615 um of wire      t3
 t3b  both levels                    make signoff, PASS    +46.0 ps   0           +16.0 ps       0         0                      1,831 um2 spine cells   t3
+t3c  oam_stamper, spine aim +17 ps   whole sign-off        +37.8 ps   0           +10.7 ps       0         0                      2,012 um2 spine cells   t3
 ===  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,

@@ -125,5 +125,30 @@ timing model's. It stays within 30 ps with 7 ps to spare at FF. The spine regist
 partition budgets allow for. Flat timing, in which the partitions' port paths are timed
 through, passes.
 
+Spine aim
+---------
+
+The spine is aimed late on purpose: at FF the partitions' inputs need their hold behind
+the clk pins, and a later spine gives it without buffers. A trial build (t3c) aimed the
+spine 21 ps earlier (the delay line's aim from +38 to +17 ps), with all else equal:
+
+==============================  ==================  ==================
+Figure                          t3b (aim +38 ps)    t3c (aim +17 ps)
+==============================  ==================  ==================
+spine offset, SS / FF           +36.5 / +13.1 ps    +17.9 / -1.5 ps
+placed top cells                16,986              19,262
+hold buffers at global route    332                 2,094
+setup, func SS (sign-off)       +46.0 ps            +37.8 ps
+hold, FF (sign-off)             +16.0 ps            +10.7 ps
+flat skew, func SS              45.8 ps             42.4 ps
+sign-off                        PASS                all checks pass but record
+==============================  ==================  ==================
+
+Flat timing passes with either aim (t3c: func SS +28.3/+34.1 ps, FF hold +11.1 ps, shift FF
+hold +2.3 ps). Meeting the 30 ps offset would cost 2,276 cells and 8 ps of setup that no
+path needs, so the design keeps the later aim, and the offset stays 6.5 ps over the
+partition budgets' allowance at SS. The trial's record check failed only on the spine's
+cell area, 10% over the recorded figure.
+
 Not judged: the drc check samples 297 of 1,485 windows, the PLL is an empty black box in
 the GDS, the SRAMs are empty cells, and power and IR rest on the SRAM and PLL estimates.
