@@ -27,7 +27,7 @@ include tools/simulator.mk
 include tools/equiv.mk
 
 .PHONY: all
-all: pipe-place top-place
+all: handoff
 
 # continuous integration
 CI_STEPS := ci-lock ci-pipe-function ci-top-function ci-pipe-place ci-pipe-equiv ci-pipe-early ci-top-early ci-floorplan

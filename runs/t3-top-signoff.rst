@@ -83,6 +83,9 @@ sign-off command whole at ``oam_pipe`` and at ``oam_stamper``, writing their fig
     RESET X PASS: released at 64.0 ns, ready at 116.0 ns, cleared at 500.0 ns
     14 passed, 0 failed
 
+The top was built with 8 threads. Built again from its floorplan with 4, the default,
+it gave a byte-identical final DEF and the same figures.
+
 The whole lists are in ``runs/reports/oam_pipe_signoff.txt`` and
 ``runs/reports/oam_stamper_signoff.txt``. Top figures of the run:
 
