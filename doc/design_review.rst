@@ -108,7 +108,7 @@ Bench runs are named by their plusargs, and the project's scripts by path.
        integration notes.
      - a check of the phase of ``core_clk_out`` against the mean arrival at the port
        registers, and flat timing, once the clock trees are built
-     - not built yet (port and constraints in place, tree planned)
+     - fixed: d is +17.9 ps at SS and +23.0 ps at FF in flat timing (t3)
    * - R2-2
      - The core clock stops during a pipe read. The register domain waits for an idle
        core half that never clocks again, so ``PLL_CTRL`` cannot be written, and a

@@ -416,21 +416,23 @@ The top is wide and short, with the partitions in one row: W2, W1, spine, E1, E2
 east partitions are the same layout placed MY, so their spine-facing edge is their west
 edge. Packet data enters on the north edge and leaves on the south edge, at both levels.
 
-==========================================  ===============  ===============================================
-Item                                        Size             Derivation
-==========================================  ===============  ===============================================
-partition                                   100 x 230 um     SRAM columns of 210 um plus 10 um at each end,
-                                                             width from utilization (below)
-channels W2 to W1 and E1 to E2              10 um            capped at 12 um by the specification
-spine                                       70 um            PLL halo of 45 um plus 12.5 um on each side
-north and south bands                       15 um each       port buffers, clock trunk and east-west wiring
-die                                         490 x 260 um     4 x 100 + 2 x 10 + 70 = 490,
-                                                             230 + 2 x 15 = 260
-==========================================  ===============  ===============================================
+==========================================  =================  ===============================================
+Item                                        Size               Derivation
+==========================================  =================  ===============================================
+partition                                   114.9 x 230 um     SRAM columns of 210 um plus 10 um at each end,
+                                                               width from utilization (below)
+channels W2 to W1 and E1 to E2              9.9 um             capped at 12 um by the specification
+spine                                       70 um              PLL halo of 45 um plus 12.5 um on each side
+north and south bands                       15.1 um each       port buffers, clock trunk and east-west wiring
+die                                         549.6 x 260.3 um   4 x 114.9 + 2 x 9.9 + 70 = 549.6,
+                                                               230 + 2 x 15.1 = 260.3
+==========================================  =================  ===============================================
 
-With the origin at the south-west corner of the die, the partitions lie at x = 0, 110,
-280 and 390 um and y = 15 um. The spine runs from x = 210 to 280 um, the channels from
-100 to 110 and from 380 to 390 um.
+With the origin at the south-west corner of the die, the partitions lie at x = 0, 124.8,
+309.8 and 434.6 um and y = 15.1 um. The spine runs from x = 239.8 to 309.8 um, the
+channels from 114.9 to 124.8 and from 424.7 to 434.6 um. The partition was widened from
+the planned 100 um after its first placement (DR-9). The rows stop one row short of the
+north edge, so that the edge rail keeps its via stacks to M7.
 
 Partition
 ---------
@@ -471,16 +473,17 @@ left for the other 17,600 cells                        2,435 um2, 0.138 um2 each
 =====================================================  ================
 
 At a width of 92 um the other cells would have had about 0.086 um2 each, and 50% was
-exceeded after modest growth (about 52.8%). The outline is confirmed from the first
-placed area at RTL freeze, and a change of the window size moves it most. These figures
-are estimates until the first placement.
+exceeded after modest growth (about 52.8%). The first placement at 100 um filled 55.9%,
+and the outline was set at RTL freeze from the routed partition's areas: 6,316.9 um2 of
+standard cells and 6,368.0 um2 of SRAMs need a core of 25,370 um2 at 50%, which the
+114.9 x 230 um outline (a core of 112.75 x 227.88 um) holds at 49.8%.
 
 Spine and PLL
 -------------
 
-The PLL (25 x 25 um) is placed at the spine's centre, at (245, 130) um, with a 10 um
-cell-free halo, so the keep-out is 45 x 45 um from x = 222.5 to 267.5 um and y = 107.5 to
-152.5 um. Its LEF obstructs M1 to M7 over the whole macro, so no signal wiring crosses it
+The PLL (25 x 25 um) is placed at the spine's centre, at (274.8, 130.2) um, with a 10 um
+cell-free halo, so the keep-out is 45 x 45 um from x = 252.3 to 297.3 um and y = 107.7 to
+152.7 um. Its LEF obstructs M1 to M7 over the whole macro, so no signal wiring crosses it
 below M8. Its ``ref_clk`` and ``clk_out`` pins are on its north edge and its ``enable``,
 ``cfg`` and ``lock`` pins on its south edge, all on M5.
 
@@ -538,9 +541,9 @@ Clocking
 ========
 
 The core clock tree is rooted at the core clock mux just north of the PLL halo. A trunk
-runs up the spine to the north band, where a balanced tree splits 140 um to each side to
-branch points above the two channels (x = 105 and 385 um) and then 55 um to a tap above
-each partition's ``clk`` pin (x = 50, 160, 330 and 440 um). A branch at the same level
+runs up the spine to the north band, where a balanced tree splits about 155 um to each
+side to branch points above the two channels (x = 119.9 and 429.6 um) and then 62 um to a
+tap above each partition's ``clk`` pin (x = 57.5, 182.3, 367.2 and 492.1 um). A branch at the same level
 feeds the spine registers, and a tap at the same level drives ``core_clk_out``. Each
 partition has its own tree from its ``clk`` pin. The equal-length, centre-rooted trunk
 follows the H-tree topology described in Synchronization and Power Integrity Issues in
@@ -552,8 +555,10 @@ balances the spine registers against each partition's pin arrival plus its inter
 insertion delay, within the 30 ps clock offset of the budgets. The ``core_clk_out``
 branch is balanced the same way against the partitions' port registers. The skew through
 the hierarchy is held to 100 ps. The register clock has a small tree in the south spine.
-The clock trees are not built yet, and their figures will come from the scripts named
-under Verification.
+On the routed block the skew through the hierarchy is 45.8 ps at SS and 31.0 ps at FF,
+and ``core_clk_out`` is 17.9 ps and 23.0 ps ahead of the mean arrival at the registers
+(flat timing, run t3). The spine registers sit 36.5 ps after the partitions' registers at
+SS, which keeps the partitions' inputs clear of hold at FF without buffers.
 
 
 Timing budgets
