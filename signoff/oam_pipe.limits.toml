@@ -26,3 +26,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 114.91 x 230.04 um, the placed cells and SRAMs at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26435

@@ -113,8 +113,3 @@ name = "oam_pll"
 lef = "views/oam_pll.lef"
 lib = { SS = "views/oam_pll_ss.lib", TT = "views/oam_pll_tt.lib", FF = "views/oam_pll_ff.lib" }
 model = ["views/oam_pll_model.sv"]
-
-# outline at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 26435

@@ -100,3 +100,8 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# outline at RTL freeze: 549.56 x 260.28 um, four partitions, two channels, the spine and two bands
+[[goal]]
+figure = "die_area_um2"
+max = 143040

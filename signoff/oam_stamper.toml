@@ -118,8 +118,3 @@ scheme = "other"
 from = ["u_pll.clk_out"]
 modes = ["shift"]
 reason = "deselected input of the core clock mux; scan_mode selects scan_clk in shift"
-
-# outline at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 143040
