@@ -10,8 +10,8 @@ pipe-views: $(PIPE)/oam_pipe.lef $(PIPE)/oam_pipe_SS.lib $(PIPE)/oam_pipe_TT.lib
 pipe-back-timing: $(PIPE_REPORTS)/back_stages.txt
 
 # clock tree, constraints after the tree, setup and hold repair
-$(PIPE)/5_cts.odb: $(PIPE)/4_place.odb $(call stamp,pipe-cts,flow/oam_pipe/cts.tcl $(PIPE_SDC_FUNC) $(PIPE_COMMON)) | $(PIPE_LOGS)
-	PIPE_SDC=$(PIPE_SDC_FUNC) STAGE_DB_IN=$< STAGE_DB=$@ \
+$(PIPE)/5_cts.odb: $(PIPE)/4_place.odb $(call stamp,pipe-cts,flow/oam_pipe/cts.tcl flow/oam_pipe/restitch.tcl $(PIPE_SDC_FUNC) $(PIPE_COMMON)) | $(PIPE_LOGS) $(PIPE_REPORTS)
+	PIPE_SDC=$(PIPE_SDC_FUNC) STAGE_DB_IN=$< STAGE_DB=$@ PIPE_REPORTS=$(PIPE_REPORTS) \
 	$(call layout,flow/oam_pipe/cts.tcl,$(PIPE_LOGS)/cts.log)
 
 # global route, repair on its wires, detailed route

@@ -16,7 +16,7 @@ top-back-timing: $(TOP_REPORTS)/back_stages.txt
 
 # clock trunk and trees, delay lines, setup and hold repair, register line in shift
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TOP_BACK_VIEWS) \
-		$(call stamp,top-cts,flow/oam_stamper/cts.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_VIEWS) $(TOP_COMMON)) | $(TOP_LOGS)
+		$(call stamp,top-cts,flow/oam_stamper/cts.tcl flow/oam_pipe/restitch.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_VIEWS) $(TOP_COMMON)) | $(TOP_LOGS)
 	STAGE_DB_IN=$< STAGE_DB=$@ TOP_SDC=$(TOP_SDC_FUNC) TOP_SHIFT_SDC=$(TOP_SDC_SHIFT) PLL_HALO_UM=$(PLL_HALO_UM) $(TOP_BACK_ENV) \
 	$(call layout,flow/oam_stamper/cts.tcl,$(TOP_LOGS)/cts.log)
 

@@ -118,6 +118,7 @@ class Cell:
         self.inputs = []
         self.outputs = {}
         self.flop = None
+        self.latch = None
         self.unsupported = None
 
 
@@ -142,22 +143,27 @@ def read_liberty(paths, wanted):
 def read_cell(name, body):
     cell = Cell(name)
     pin = None
+    storage = None
     for line in body.splitlines():
         group = re.match(r"\s*(pin|ff|latch|statetable|bus|pg_pin)\s*\(([^)]*)\)\s*\{", line)
         if group:
             kind, argument = group.group(1), group.group(2).replace('"', "").strip()
+            pin = None
+            storage = None
             if kind == "pin":
                 pin = {"name": argument}
-            elif kind == "ff":
-                pin = None
-                cell.flop = {"states": [part.strip() for part in argument.split(",")]}
-            elif kind in ("latch", "statetable", "bus"):
-                pin = None
+            elif kind in ("ff", "latch"):
+                if cell.flop is not None or cell.latch is not None:
+                    cell.unsupported = "second ff or latch group"
+                storage = {"states": [part.strip() for part in argument.split(",")]}
+                if kind == "ff":
+                    cell.flop = storage
+                else:
+                    cell.latch = storage
+            elif kind in ("statetable", "bus"):
                 cell.unsupported = kind
-            else:
-                pin = None
             continue
-        attribute = re.match(r"\s*(direction|function|next_state|clocked_on|clear|preset|clear_preset_var1|clear_preset_var2)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+        attribute = re.match(r"\s*(direction|function|next_state|clocked_on|data_in|enable|clear|preset|clear_preset_var1|clear_preset_var2)\s*:\s*\"?([^\";]*)\"?\s*;", line)
         if not attribute:
             continue
         key, value = attribute.group(1), attribute.group(2).strip()
@@ -168,10 +174,10 @@ def read_cell(name, body):
                 cell.outputs[pin["name"]] = None
         elif key == "function" and pin is not None and pin["name"] in cell.outputs:
             cell.outputs[pin["name"]] = parse_function(value)
-        elif key in ("next_state", "clocked_on", "clear", "preset") and cell.flop is not None:
-            cell.flop[key] = parse_function(value)
-        elif key.startswith("clear_preset") and cell.flop is not None:
-            cell.flop[key] = value
+        elif key in ("next_state", "clocked_on", "data_in", "enable", "clear", "preset") and storage is not None:
+            storage[key] = parse_function(value)
+        elif key.startswith("clear_preset") and storage is not None:
+            storage[key] = value
     for output, function in cell.outputs.items():
         if function is None:
             cell.unsupported = f"output {output} without a function"
@@ -181,6 +187,8 @@ def read_cell(name, body):
 def classify(cell):
     if cell.unsupported:
         return "other"
+    if cell.latch is not None:
+        return "latch"
     if cell.flop is None:
         if len(cell.inputs) == 1 and len(cell.outputs) == 1:
             function = next(iter(cell.outputs.values()))
@@ -210,14 +218,37 @@ def scan_behaviour(cell):
     if len(polarity) != 1:
         raise TraceError(f"{cell.name}: SE high does not select SI")
     store_inverts = polarity.pop()
+    return {output: store_inverts ^ inverts for output, inverts in output_polarity(cell, states).items()}
+
+
+def output_polarity(cell, states):
+    # outputs that show the stored state, each with 1 where it shows it inverted
     outputs = {}
     for output, function in cell.outputs.items():
         names = variables(function)
         if names == {states[0]}:
-            outputs[output] = store_inverts ^ (1 - evaluate(function, {states[0]: 1}))
+            outputs[output] = 1 - evaluate(function, {states[0]: 1})
         elif len(states) > 1 and names == {states[1]}:
-            outputs[output] = store_inverts ^ 1 ^ (1 - evaluate(function, {states[1]: 1}))
+            outputs[output] = 1 ^ (1 - evaluate(function, {states[1]: 1}))
     return outputs
+
+
+def lockup_behaviour(cell):
+    # data pin, clock pin and output polarity of a latch, or why it cannot serve as a lockup latch
+    latch = cell.latch
+    data, enable = latch.get("data_in"), latch.get("enable")
+    if data is None or data[0] != "var" or data[1] not in cell.inputs:
+        return None, "its data_in is not one input pin"
+    if enable is not None and enable[0] == "var" and enable[1] in cell.inputs:
+        return None, f"it is transparent while {enable[1]} is high, and a lockup latch must be transparent while its clock is low"
+    if enable is None or enable[0] != "not" or enable[1][0] != "var" or enable[1][1] not in cell.inputs:
+        return None, "its enable is not one clock pin"
+    if "clear" in latch or "preset" in latch:
+        return None, "it has a clear or preset"
+    outputs = output_polarity(cell, latch["states"])
+    if not outputs:
+        return None, "no output follows the stored state"
+    return {"data": data[1], "clock": enable[1][1], "outputs": outputs}, None
 
 
 # verilog netlist
@@ -479,6 +510,29 @@ def child_chain(design, children, block_pins):
     return None
 
 
+def lockup_launch(design, latch, behaviour, scan_flops):
+    # the flop that feeds a lockup latch, which must run on the latch's own clock
+    pins = design.instances[latch][1]
+    source, inversions = design.trace(single(pins, behaviour["data"], latch), f"{latch}/{behaviour['data']}")
+    if source[0] != "cell" or source[1] not in scan_flops:
+        return None, f"its data comes from {describe(design, source)}, not from a scan flop"
+    flop = source[1]
+    clocked_on = design.cells[scan_flops[flop]].flop.get("clocked_on")
+    if clocked_on is None or clocked_on[0] != "var":
+        return None, f"{flop}, which feeds it, does not launch on the rising edge of a clock pin"
+    flop_clock = f"{flop}/{clocked_on[1]}"
+    flop_root, flop_inversions = design.trace(single(design.instances[flop][1], clocked_on[1], flop), flop_clock)
+    latch_clock = f"{latch}/{behaviour['clock']}"
+    latch_root, latch_inversions = design.trace(single(pins, behaviour["clock"], latch), latch_clock)
+    if latch_root != flop_root:
+        return None, (f"{latch_clock} is clocked from {describe(design, latch_root)}, "
+                      f"but {flop_clock}, which feeds it, from {describe(design, flop_root)}")
+    if (latch_inversions - flop_inversions) % 2:
+        return None, (f"{latch_clock} takes the inverse of the clock of {flop_clock}, which feeds it, "
+                      f"both from {describe(design, flop_root)}")
+    return (source, inversions), None
+
+
 def trace_chains(design, scan_in, scan_out, scan_enable, children):
     module = design.module
     for port in (scan_in, scan_out, scan_enable):
@@ -486,6 +540,8 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
             raise TraceError(f"{module.name} has no port {port}")
     behaviours = {}
     scan_flops = {}
+    latch_behaviours = {}
+    latches = {}
     plain_flops = []
     problems = []
     for name, (master, pins) in design.instances.items():
@@ -494,6 +550,10 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
             if master not in behaviours:
                 behaviours[master] = scan_behaviour(design.cells[master])
             scan_flops[name] = master
+        elif sort == "latch":
+            if master not in latch_behaviours:
+                latch_behaviours[master] = lockup_behaviour(design.cells[master])
+            latches[name] = master
         elif sort == "flop":
             plain_flops.append(name)
         elif sort == "other":
@@ -506,6 +566,9 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
             problems.append(f"{name}: SE reaches {describe(design, driver)}{' inverted' if inversions % 2 else ''}, not {scan_enable}")
 
     # each chain backwards from its output, one flop or child chain at a time
+    # A lockup latch between two links is passed through. It must be transparent while
+    # its clock is low and run on the clock of the flop that feeds it, so that it holds
+    # the launched bit through the high phase and adds no shift stage.
     output_bits = bits_of(scan_out, module.widths)
     input_bits = bits_of(scan_in, module.widths)
     owner = {}
@@ -518,10 +581,32 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
             others.append(f"{out_net} comes from {describe(design, driver)}")
             continue
         length = 0
+        lockups = 0
         links = []
         broken = False
         while True:
             composed = child_chain(design, children, driver[1]) if driver[0] == "block" else None
+            if driver[0] == "cell" and driver[1] in latches:
+                latch = driver[1]
+                behaviour, fault = latch_behaviours[latches[latch]]
+                if fault is None and driver[2] not in behaviour["outputs"]:
+                    fault = f"its output {driver[2]} does not follow the stored state"
+                if fault is None:
+                    launch, fault = lockup_launch(design, latch, behaviour, scan_flops)
+                if latch in owner:
+                    problems.append(f"{latch} is reached from {owner[latch]} and from {out_net}")
+                    broken = True
+                    break
+                owner[latch] = out_net
+                if fault is not None:
+                    problems.append(f"lockup latch {latch} ({latches[latch]}) on the chain of {out_net}: {fault}")
+                    broken = True
+                    break
+                lockups += 1
+                inversions += behaviour["outputs"][driver[2]]
+                driver, more = launch
+                inversions += more
+                continue
             if driver[0] == "cell" and driver[1] in scan_flops:
                 flop = driver[1]
                 output_inverts = behaviours[scan_flops[flop]].get(driver[2])
@@ -540,6 +625,7 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
                     break
                 inversions += chain["inverts"]
                 length += chain["length"]
+                lockups += chain.get("lockups", 0)
             else:
                 break
             if flop in owner:
@@ -559,7 +645,7 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
         if driver[0] != "port" or driver[1] != expected:
             problems.append(f"chain of {out_net} starts at {describe(design, driver)}, not at {expected}")
         else:
-            chains.append({"index": index, "length": length, "inverts": inversions % 2,
+            chains.append({"index": index, "length": length, "inverts": inversions % 2, "lockups": lockups,
                            "first": links[-1], "last": links[0]})
     orphans = sorted(set(scan_flops) - set(owner))
     for flop in orphans[:20]:
@@ -567,7 +653,13 @@ def trace_chains(design, scan_in, scan_out, scan_enable, children):
         problems.append(f"{flop} is on no chain: its SI comes from {describe(design, driver)}")
     if len(orphans) > 20:
         problems.append(f"{len(orphans) - 20} more scan flops are on no chain")
-    return chains, others, plain_flops, len(scan_flops), problems
+    stray = sorted(set(latches) - set(owner))
+    for latch in stray[:20]:
+        problems.append(f"{latch} ({latches[latch]}) is a latch on no chain")
+    if len(stray) > 20:
+        problems.append(f"{len(stray) - 20} more latches are on no chain")
+    counts = {"scan flops": len(scan_flops), "latches": len(latches)}
+    return chains, others, plain_flops, counts, problems
 
 
 # simulation files
@@ -583,7 +675,9 @@ def write_models(path, design, used):
         ports = list(cell.outputs) + cell.inputs
         lines.append(f"module {master} ({', '.join(ports)});")
         lines += [f"  input {pin};" for pin in cell.inputs]
-        if cell.flop is None:
+        if cell.latch is not None:
+            lines += write_latch(master, cell)
+        elif cell.flop is None:
             lines += [f"  output {pin};" for pin in cell.outputs]
             lines += [f"  assign {pin} = {to_verilog(function)};" for pin, function in cell.outputs.items()]
         else:
@@ -621,6 +715,30 @@ def write_models(path, design, used):
         lines.append("endmodule")
         lines.append("")
     Path(path).write_text("\n".join(lines))
+
+
+def write_latch(master, cell):
+    latch = cell.latch
+    states = latch["states"]
+    for key in ("data_in", "enable"):
+        if key not in latch:
+            raise TraceError(f"{master}: the latch has no {key}")
+    lines = [f"  output {pin};" for pin in cell.outputs]
+    lines.append(f"  reg {states[0]};")
+    if len(states) > 1:
+        lines.append(f"  wire {states[1]} = ~{states[0]};")
+    conditions = [(latch[key], value) for key, value in (("clear", "1'b0"), ("preset", "1'b1")) if key in latch]
+    conditions.append((latch["enable"], to_verilog(latch["data_in"])))
+    sensitive = sorted(set().union(*(variables(condition) | variables(latch["data_in"]) for condition, _ in conditions)))
+    # Nonblocking, as in the flops, so that a flop clocked on the edge that opens the
+    # latch takes the value that the latch held before that edge.
+    lines.append(f"  always @({' or '.join(sensitive)})")
+    keyword = "if"
+    for condition, value in conditions:
+        lines.append(f"    {keyword} ({to_verilog(condition)}) {states[0]} <= {value};")
+        keyword = "else if"
+    lines += [f"  assign {pin} = {to_verilog(function)};" for pin, function in cell.outputs.items()]
+    return lines
 
 
 def write_stubs(path, design, missing):
@@ -732,7 +850,7 @@ def main():
                 children[name] = json.loads(Path(table).read_text())
             except (OSError, ValueError) as error:
                 raise TraceError(f"cannot read the chains of {name} from {table}: {error}")
-        chains, others, plain_flops, flop_count, problems = trace_chains(
+        chains, others, plain_flops, counts, problems = trace_chains(
             design, arguments.scan_in, arguments.scan_out, arguments.scan_en, children)
         if arguments.chains is not None and len(chains) != arguments.chains:
             problems.append(f"{len(chains)} chains found, {arguments.chains} expected")
@@ -741,11 +859,12 @@ def main():
 
         chains.sort(key=lambda chain: chain["index"])
         report = [f"netlist {arguments.netlist}, module {module.name}",
-                  f"scan flops {flop_count}, flops off the chains {len(plain_flops)}"]
+                  f"scan flops {counts['scan flops']}, latches {counts['latches']}, "
+                  f"flops off the chains {len(plain_flops)}"]
         for chain in chains:
             report.append(f"chain {chain['index']}: length {chain['length']}, "
                           f"{'inverting' if chain['inverts'] else 'non-inverting'}, "
-                          f"first {chain['first']}, last {chain['last']}")
+                          f"{chain['lockups']} lockup latches, first {chain['first']}, last {chain['last']}")
         report += [f"not traced here: {line}" for line in others]
         report += [f"off the chains: {name}" for name in plain_flops]
         report += [f"error: {problem}" for problem in problems]
@@ -773,7 +892,8 @@ def main():
         (out / "chains.json").write_text(json.dumps({
             "module": module.name, "scan_in": arguments.scan_in, "scan_out": arguments.scan_out,
             "widths": {port: module.widths[port] for port in (arguments.scan_in, arguments.scan_out)},
-            "chains": [{key: chain[key] for key in ("index", "length", "inverts")} for chain in chains]}, indent=1) + "\n")
+            "chains": [{key: chain[key] for key in ("index", "length", "inverts", "lockups")} for chain in chains]},
+            indent=1) + "\n")
         sources = [str(Path(arguments.netlist).resolve()), str((out / "cells.v").resolve()),
                    str((out / "blocks.v").resolve())]
         sources += [str(Path(model).resolve()) for model in arguments.model]

@@ -1,8 +1,11 @@
-VERIFY_DIR ?= /var/cache/oam_stamper/verify
+# Relative, so that a copy of the project with its own build writes into that copy.
+VERIFY_DIR ?= build/verify
 
 # scan shift through every chain
-SCAN_PIPE_NETLIST ?= $(PIPE)/place.v
-SCAN_TOP_NETLIST ?= $(TOP)/place.v
+# The chains are stitched again after the clock tree, so only the final netlists hold the
+# chains that are delivered.
+SCAN_PIPE_NETLIST ?= $(PIPE)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
 SCAN_SEED ?= 1
 SCAN_LIBERTY := $(foreach family,INVBUF SIMPLE AO OA SEQ,$(foreach vt,RVT LVT SLVT, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
@@ -28,11 +31,8 @@ scan-shift-pipe:
 SCAN_TOP_MODELS = $(VERIFY_DIR)/pipe/netlist.v $(VERIFY_DIR)/pipe/cells.v $(SCAN_PIPE_MODELS)
 
 scan-shift-top: scan-shift-pipe
-	@if [ -f $(SCAN_TOP_NETLIST) ]; then \
-		$(call scan_shift,top,$(SCAN_TOP_NETLIST),oam_stamper,scan_clk,scan_mode=1,36,$(SCAN_TOP_MODELS),oam_pll,oam_pipe=$(VERIFY_DIR)/pipe/chains.json); \
-	else \
-		echo "$(SCAN_TOP_NETLIST) is not built, so the top's chains are not checked"; \
-	fi
+	@if [ ! -f $(SCAN_TOP_NETLIST) ]; then echo "error: $(SCAN_TOP_NETLIST) is not built, so the top's chains cannot be checked"; exit 1; fi
+	@$(call scan_shift,top,$(SCAN_TOP_NETLIST),oam_stamper,scan_clk,scan_mode=1,36,$(SCAN_TOP_MODELS),oam_pll,oam_pipe=$(VERIFY_DIR)/pipe/chains.json)
 
 # no control output unknown after reset
 RESET_X_RTL ?= rtl
@@ -55,6 +55,19 @@ verify-bad-inputs:
 	grep -q 'starts at logic_gate' $(VERIFY_DIR)/bad_unlinked/trace.log
 	@if ( $(call scan_shift,bad_clock,tests/cases/scan_falling_clock.v,scan_case,clk,,2,) ); then exit 1; fi
 	grep -q 'length 3 traced, 2 seen' $(VERIFY_DIR)/bad_clock/shift.log
+	@if ( $(call scan_shift,bad_high_latch,tests/cases/scan_lockup_high_latch.v,scan_case,clk,,2,) ); then exit 1; fi
+	grep -q 'scan_lockup_1 (DHLx1_ASAP7_75t_R) .*: it is transparent while CLK is high' $(VERIFY_DIR)/bad_high_latch/trace.log
+	@if ( $(call scan_shift,bad_latch_clock,tests/cases/scan_lockup_other_clock.v,scan_case,clk,,2,) ); then exit 1; fi
+	grep -q 'scan_lockup_1/CLK is clocked from port test_clk, but chain1_flop_a/CLK' $(VERIFY_DIR)/bad_latch_clock/trace.log
+	@if ( $(call scan_shift,bad_latch_phase,tests/cases/scan_lockup_inverted_clock.v,scan_case,clk,,2,) ); then exit 1; fi
+	grep -q 'scan_lockup_1/CLK takes the inverse of the clock of chain1_flop_a/CLK' $(VERIFY_DIR)/bad_latch_phase/trace.log
+	@if ( $(call scan_shift,bad_stray_latch,tests/cases/scan_lockup_stray.v,scan_case,clk,,2,) ); then exit 1; fi
+	grep -q 'scan_lockup_1 .*: its data comes from port scan_in\[1\], not from a scan flop' $(VERIFY_DIR)/bad_stray_latch/trace.log
+	grep -q 'scan_lockup_2 (DLLx1_ASAP7_75t_R) is a latch on no chain' $(VERIFY_DIR)/bad_stray_latch/trace.log
+	@rm -rf $(VERIFY_DIR)/bad_top_missing && mkdir -p $(VERIFY_DIR)/bad_top_missing
+	@if $(MAKE) --no-print-directory -o scan-shift-pipe scan-shift-top SCAN_TOP_NETLIST=$(VERIFY_DIR)/bad_top_missing/final.v \
+		> $(VERIFY_DIR)/bad_top_missing/make.log 2>&1; then exit 1; fi
+	grep -q 'bad_top_missing/final.v is not built' $(VERIFY_DIR)/bad_top_missing/make.log
 	@rm -rf $(VERIFY_DIR)/bad_rtl && mkdir -p $(VERIFY_DIR)/bad_rtl && cp -r rtl $(VERIFY_DIR)/bad_rtl/ && \
 		patch -p1 -s -d $(VERIFY_DIR)/bad_rtl < tests/cases/reset_x_pll_enable.patch
 	@if ( $(call reset_xcheck,bad_reset,$(VERIFY_DIR)/bad_rtl/rtl) ); then exit 1; fi

@@ -95,6 +95,10 @@ foreach iterm $sram_clocks {
     puts [format "sram clock: %s from %s through %s" [[$iterm getInst] getName] [$feed getName] [$buffer getName]]
     incr count
 }
+
+set scan_chains {0 1 2 3 4 5 6 7}
+set scan_chain_report $::env(PIPE_REPORTS)/scan_chains.rpt
+source flow/oam_pipe/restitch.tcl
 detailed_placement
 
 # constraints after the tree

@@ -175,6 +175,11 @@ foreach iterm [$reg_clock_net getITerms] {
 clock_tree_synthesis -clk_nets [list [$spine_net getName] [$reg_clock_net getName]] \
     -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 25
+
+# spine scan chains by clock leaf
+set scan_chains {32 33 34 35}
+set scan_chain_report $::env(TOP_REPORTS)/scan_chains.rpt
+source flow/oam_pipe/restitch.tcl
 detailed_placement
 
 # delay lines

@@ -1,0 +1,191 @@
+# scan chains by clock leaf
+# The chains named in scan_chains are stitched again once the tree stands, so that each
+# link joins two flops of one leaf buffer and meets hold without delay cells. The leaf
+# groups are walked by their centres in strips of 17.28 um from south to north, turning
+# at every end, the flops of each group in strips of 4.32 um, and the walk is cut into
+# chains of equal length. Where a chain passes from one
+# leaf group to the next, a lockup latch clocked by the launching leaf holds the data
+# for half a period, so the skew between the two leaves cannot break hold.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count [llength $scan_chains]
+set strip [expr {int(17.28 * $dbu)}]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+
+proc serpentine_key {x y strip} {
+    set band [expr {$y / $strip}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+# flops by leaf net
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst [$box xCenter] [$box yCenter]]
+}
+
+# leaf groups in walking order, and flops in walking order inside each group
+set groups {}
+dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+    }
+    set count [llength $members]
+    lassign [serpentine_key [expr {$x / $count}] [expr {$y / $count}] $strip] band position
+    lappend groups [list $leaf $band $position $members]
+}
+set groups [lsort -integer -index 1 [lsort -integer -index 2 $groups]]
+
+set walk {}
+foreach group $groups {
+    lassign $group leaf band position members
+    set keyed {}
+    foreach member $members {
+        lassign $member inst x y
+        lassign [serpentine_key $x $y [expr {int(4.32 * $dbu)}]] row place
+        lappend keyed [list $inst $row [expr {$band % 2 ? -$place : $place}] $leaf]
+    }
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+        lappend walk [list [lindex $entry 0] [lindex $entry 3]]
+    }
+}
+set per_chain [expr {([llength $walk] + $chain_count - 1) / $chain_count}]
+
+# chain ends
+# The path from each scan_in port to its first flop, and from the last flop to each
+# scan_out port, keeps its buffers and inverter pairs. Only the net at the flop's end
+# moves.
+proc buffer_output {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+        return ""
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+proc chain_head {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            if {[$iterm isInputSignal] && [buffer_output $iterm] ne ""} {
+                set next [buffer_output $iterm]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    error "scan_in\[$chain\] reaches no scan input through buffers"
+}
+
+proc chain_tail {block chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set pin ""
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return $pin
+        }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+    }
+    error "scan_out\[$chain\] is reached from no scan flop through buffers"
+}
+
+set heads {}
+set tails {}
+foreach chain $scan_chains {
+    lappend heads [chain_head $block $chain]
+    lappend tails [chain_tail $block $chain]
+}
+
+# the old links
+foreach entry $walk {
+    [[lindex $entry 0] findITerm SI] disconnect
+}
+
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc move_beside {cell inst} {
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+
+set report [open $scan_chain_report w]
+set lockups 0
+for {set position 0} {$position < $chain_count} {incr position} {
+    set chain [lindex $scan_chains $position]
+    set links [lrange $walk [expr {$position * $per_chain}] [expr {($position + 1) * $per_chain - 1}]]
+    set first [lindex $links 0 0]
+    set link [lindex $heads $position]
+
+    set previous_leaf ""
+    set previous ""
+    set chain_lockups 0
+    foreach entry $links {
+        lassign $entry inst leaf
+        if {$previous ne "" && $leaf ne $previous_leaf} {
+            set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+            set held [odb::dbNet_create $block scan_lockup_net_$lockups]
+            [$latch findITerm D] connect $link
+            [$latch findITerm CLK] connect $previous_leaf
+            [$latch findITerm Q] connect $held
+            move_beside $latch $previous
+            set link $held
+            incr lockups
+            incr chain_lockups
+        }
+        [$inst findITerm SI] connect $link
+        set link [output_net $block $inst]
+        set previous_leaf $leaf
+        set previous $inst
+    }
+
+    set out_pin [lindex $tails $position]
+    $out_pin disconnect
+    $out_pin connect $link
+
+    puts $report [format "chain %d: %d flops, %d lockup latches, scan_in\[%d\] %s ... %s scan_out\[%d\]" \
+        $chain [llength $links] $chain_lockups $chain [$first getName] [$previous getName] $chain]
+}
+close $report
+puts "scan chains by clock leaf: [llength $walk] flops in [llength $groups] leaf groups, $lockups lockup latches"
+
+# scan nets that no longer reach a load
+foreach net [$block getNets] {
+    if {[string match *_scan [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
