@@ -26,10 +26,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The minimum delays follow the fastest arrivals that the top gives each group at the
+# fast corner in flat timing (port buffer and band wire, or the spine's launching register
+# and route), counted from this level's mean clock arrival and rounded down to leave at
+# least 4 ps. Flat timing checks them in all four places. The bus return registers in the
+# spine take their hold up to 11 ps after this level's mean arrival, so the bus outputs
+# get a minimum output delay below zero.
+
 # north packet inputs
 set packet_in [get_ports {in_valid in_sop in_eop in_empty[*] in_data[*] in_meta[*]}]
 set_input_delay {*}$outside -max 425 $packet_in
-set_input_delay {*}$outside -min 0 $packet_in
+set_input_delay {*}$outside -min 5 $packet_in
 
 # south packet outputs
 set packet_out [get_ports {out_valid out_sop out_eop out_err out_empty[*] out_data[*] out_meta[*]}]
@@ -39,19 +46,23 @@ set_output_delay {*}$outside -min 0 $packet_out
 # time of day from the spine
 set time_in [get_ports {time_sec[*] time_ns[*]}]
 set_input_delay {*}$outside -max $half_period $time_in
-set_input_delay {*}$outside -min 0 $time_in
+set_input_delay {*}$outside -min 15 $time_in
 
 # register bus
 set bus_in [get_ports {bus_req bus_we bus_addr[*] bus_wdata[*]}]
 set_input_delay {*}$outside -max $half_period $bus_in
-set_input_delay {*}$outside -min 0 $bus_in
+set_input_delay {*}$outside -min 20 $bus_in
 set bus_out [get_ports {bus_ack bus_rdata[*]}]
 set_output_delay {*}$outside -max $half_period $bus_out
-set_output_delay {*}$outside -min 0 $bus_out
+set_output_delay {*}$outside -min -8 $bus_out
 
-# reset and scan from the spine
-set control_in [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $half_period $control_in
-set_input_delay {*}$outside -min 0 $control_in
+# reset from the spine
+set_input_delay {*}$outside -max $half_period [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
+
+# scan from the spine, held by the top in this mode
+set scan_ports [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $half_period $scan_ports
+set_input_delay {*}$outside -min 0 $scan_ports
 set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -20,8 +20,17 @@ $(PIPE)/6_route.odb: $(PIPE)/5_cts.odb $(call stamp,pipe-route,flow/oam_pipe/rou
 	$(call layout,flow/oam_pipe/route.tcl,$(PIPE_LOGS)/route.log)
 	test ! -s $(PIPE_REPORTS)/6_route_drc.rpt || { echo 'router violations left, see $(PIPE_REPORTS)/6_route_drc.rpt'; exit 1; }
 
+# repair on extracted wires: hold in shift, then setup again in the functional mode
+$(PIPE)/6_repair.odb: $(PIPE)/6_route.odb \
+		$(call stamp,pipe-repair,flow/oam_pipe/repair_routed.tcl $(PIPE_SDC_FUNC) $(PIPE_SDC_SHIFT) $(PIPE_COMMON)) | $(PIPE_REPORTS)
+	STAGE_DB_IN=$< STAGE_DB=$(PIPE)/6_repair_shift.odb REPAIR_SDC=$(PIPE_SDC_SHIFT) REPAIR_HOLD=1 PIPE_REPORTS=$(PIPE_REPORTS) \
+	$(call layout,flow/oam_pipe/repair_routed.tcl,$(PIPE_LOGS)/repair_shift.log)
+	STAGE_DB_IN=$(PIPE)/6_repair_shift.odb STAGE_DB=$@ REPAIR_SDC=$(PIPE_SDC_FUNC) REPAIR_HOLD=1 PIPE_REPORTS=$(PIPE_REPORTS) \
+	$(call layout,flow/oam_pipe/repair_routed.tcl,$(PIPE_LOGS)/repair_func.log)
+	test ! -s $(PIPE_REPORTS)/6_repair_drc.rpt || { echo 'router violations left, see $(PIPE_REPORTS)/6_repair_drc.rpt'; exit 1; }
+
 # fill, checks, the routed database, DEF and netlist
-$(PIPE)/final.odb: $(PIPE)/6_route.odb $(call stamp,pipe-finish,flow/oam_pipe/finish.tcl $(PIPE_COMMON)) | $(PIPE_REPORTS)
+$(PIPE)/final.odb: $(PIPE)/6_repair.odb $(call stamp,pipe-finish,flow/oam_pipe/finish.tcl $(PIPE_COMMON)) | $(PIPE_REPORTS)
 	STAGE_DB_IN=$< STAGE_DB=$@ STAGE_DEF=$(PIPE)/final.def STAGE_NETLIST=$(PIPE)/final.v PIPE_REPORTS=$(PIPE_REPORTS) \
 	$(call layout,flow/oam_pipe/finish.tcl,$(PIPE_LOGS)/finish.log)
 $(PIPE)/final.def $(PIPE)/final.v: $(PIPE)/final.odb ;
@@ -53,14 +62,14 @@ $(PIPE)/oam_pipe.lef: $(PIPE)/oam_pipe_SS.lib $(PIPE)/final.gds $(call stamp,pip
 	$(PYTHON_EXE) flow/oam_pipe/abstract_pins.py $(PIPE)/oam_pipe_abstract.lef $@ --gds $(PIPE)/final.gds
 
 # timing of each stage in both modes, one mode a session
-PIPE_BACK_FIGURES := $(foreach stage,5_cts 6_route final,$(foreach mode,func shift,$(PIPE_REPORTS)/$(stage)_$(mode).figures))
+PIPE_BACK_FIGURES := $(foreach stage,5_cts 6_route 6_repair final,$(foreach mode,func shift,$(PIPE_REPORTS)/$(stage)_$(mode).figures))
 define pipe_back_report
 $(PIPE_REPORTS)/$(1)_$(2).figures: $(PIPE)/$(1).odb \
 		$(call stamp,pipe-back-report,flow/oam_pipe/timing.tcl $(PIPE_SDC_FUNC) $(PIPE_SDC_SHIFT) $(PIPE_COMMON))
 	REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=constraints/oam_pipe.$(2).sdc STAGE_DB_IN=$$< \
 	PIPE_REPORTS=$(PIPE_REPORTS) $$(call layout,flow/oam_pipe/timing.tcl,$(PIPE_LOGS)/timing_$(1)_$(2).log)
 endef
-$(foreach stage,5_cts 6_route final,$(foreach mode,func shift,$(eval $(call pipe_back_report,$(stage),$(mode)))))
+$(foreach stage,5_cts 6_route 6_repair final,$(foreach mode,func shift,$(eval $(call pipe_back_report,$(stage),$(mode)))))
 
 $(PIPE_REPORTS)/back_stages.txt: $(PIPE_BACK_FIGURES)
 	for figures in $^; do printf '%s' "$$(basename $$figures .figures)"; awk '{printf " %s=%s", $$1, $$2}' $$figures; echo; done > $@

@@ -7,11 +7,12 @@ def = "build/pipe/final.def"
 gds = "build/pipe/final.gds"
 
 # partition budgets: the top's 370 and 455 ps plus 25 ps of band wire and 30 ps of clock offset
-# between the levels, and half the period on the ports that face spine registers
+# between the levels, and half the period on the ports that face spine registers; the minimums
+# follow the fastest arrivals that the top gives at the fast corner in flat timing
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
+input_ns = [0.005, 0.425]
 
 [[timing.port]]
 name = "out_*"
@@ -21,42 +22,42 @@ output_ns = [0.0, 0.510]
 [[timing.port]]
 name = "time_*"
 modes = ["func"]
-input_ns = [0.0, 0.4571]
+input_ns = [0.015, 0.4571]
 
 [[timing.port]]
 name = "bus_req"
 modes = ["func"]
-input_ns = [0.0, 0.4571]
+input_ns = [0.020, 0.4571]
 
 [[timing.port]]
 name = "bus_we"
 modes = ["func"]
-input_ns = [0.0, 0.4571]
+input_ns = [0.020, 0.4571]
 
 [[timing.port]]
 name = "bus_addr*"
 modes = ["func"]
-input_ns = [0.0, 0.4571]
+input_ns = [0.020, 0.4571]
 
 [[timing.port]]
 name = "bus_wdata*"
 modes = ["func"]
-input_ns = [0.0, 0.4571]
+input_ns = [0.020, 0.4571]
 
 [[timing.port]]
 name = "bus_ack"
 modes = ["func"]
-output_ns = [0.0, 0.4571]
+output_ns = [-0.008, 0.4571]
 
 [[timing.port]]
 name = "bus_rdata*"
 modes = ["func"]
-output_ns = [0.0, 0.4571]
+output_ns = [-0.008, 0.4571]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.4571]
+input_ns = [0.020, 0.4571]
 
 [[timing.port]]
 name = "scan_en"
@@ -73,7 +74,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.4571]
 
-# shift: every data port at half the scan period
+# shift: every data port at half the scan period; the packet inputs, from the top's ports
+# through one buffer, arrive up to 10 ps before this level's mean arrival at the fast corner
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [-0.015, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -113,3 +120,9 @@ name = "oam_pll"
 lef = "views/oam_pll.lef"
 lib = { SS = "views/oam_pll_ss.lib", TT = "views/oam_pll_tt.lib", FF = "views/oam_pll_ff.lib" }
 model = ["views/oam_pll_model.sv"]
+
+# lockup latches where a scan chain passes from one clock leaf to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching leaf's clock is low, so that a link between two clock leaves holds its data for half a period"

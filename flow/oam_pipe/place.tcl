@@ -14,6 +14,23 @@ global_placement -timing_driven -density 0.6
 
 source flow/oam_pipe/stitch.tcl
 
+# reset stage by its pin
+# The register that takes rst_n from the spine sits at the pin, and the reset fan-out
+# that repair builds starts there, so the spine's reset route stays short.
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set reset_stage [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] local_rst_n*]
+if {[llength $reset_stage] != 1} {
+    error "reset stage: expected one register local_rst_n, found '$reset_stage'"
+}
+set reset_stage [$block findInst [lindex $reset_stage 0]]
+set core [$block getCoreArea]
+set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[$reset_stage getMaster] getWidth])}]
+set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[$reset_stage getMaster] getHeight])}]
+$reset_stage setLocation $x $y
+$reset_stage setPlacementStatus PLACED
+puts "reset stage [$reset_stage getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) beside rst_n"
+
 # electrical and timing repair, legal places
 # Timing repair only sizes and buffers here, and keeps the form of the logic, so that
 # the equivalence proof of the placed netlist stays short.

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -skip_pin_swap -hold_margin 20
+repair_timing -hold -skip_pin_swap -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(PIPE_REPORTS)/6_route_congestion_repaired.rpt
