@@ -155,3 +155,72 @@ edge, the track counts of the bands, channels and spine, the realigner's select 
 the route from the spine to the outer partitions (about 205 ps against 457 ps), the PLL
 rail (at most 2 ohm for 2%) and the latency at a 192-byte window. The loop and route
 delays are estimates, the loop's from the typical-only SRAM views.
+
+
+Reset stage at the partition boundary
+=====================================
+
+Each partition registers ``rst_n`` once more at its boundary, and the bridge's core half
+and the bus fan-out take the same delayed reset (``bus_rst_n``). This change was reviewed
+against the specification and the Interface specification in the same way, by working
+each reset case through the RTL edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - ``core_rst_n`` rises just after a ``core_clk`` edge and 0.1 ns before a
+       ``reg_clk`` edge. ``STATUS.core_reset`` clears at 4.1 ns, and a pipe read first
+       sampled at that edge starts its crossing at 8.1 ns and reaches the core half at
+       the tenth ``core_clk`` edge (9.1 ns). The time-of-day logic leaves reset only at
+       the twelfth edge (11.0 ns) and the core half and the pipes at the thirteenth
+       (11.9 ns, or 12.8 ns with a late resolution), so the access is held by logic in
+       reset for three edges. The 5.5 ns bound in No transfer into logic in reset is
+       wrong, and so was the earlier 4.6 ns, which predates the eight-cycle hold.
+     - medium
+     - Release ``STATUS.core_reset`` from ``bus_rst_n`` synchronized into ``reg_clk``,
+       with its assertion still taken at once from ``core_rst_n`` and the lock, so that
+       core-target accesses are rejected until the core half and the pipes have left
+       reset. The bound and the ``STATUS`` and Resets rows are restated from the
+       thirteenth edge.
+     - ``+test=core_reset`` and ``+test=both_resets`` (a pipe read and a ``TOD_CMD``
+       write first sampled at the ``reg_clk`` edge where ``STATUS.core_reset`` clears,
+       with the release just after a ``core_clk`` edge)
+     - open
+   * - R3-2
+     - The PLL is stopped with beats in flight and enabled again. The pipes load their
+       output registers at the first three edges of the restarted clock and enter reset
+       at the fourth, so three beats can leave. The PLL row of the Resets table still
+       gives two edges of old state and the third edge for the pipes.
+     - low
+     - The row states that the time-of-day logic enters reset at the third edge and the
+       pipes, the bridge's core half and the bus fan-out at the fourth, after three
+       edges of old state.
+     - ``+test=pll`` (clock stopped with beats in flight, the beats that leave after
+       the restart counted)
+     - open
+
+These cases were also worked through the change and held. A core reset in mid-traffic
+lets each pipe move three more cycles, and every spine and pipe register is reset within
+four core cycles (3.7 ns). A pipe access outstanding at the assertion is dropped by the
+bridge, the fan-out and the pipe at the same edge, so no late ``bus_ack`` follows the
+release. An access that reaches the core half in the first cycle after the time-of-day
+release is taken with the pipes at the fourteenth edge. A core reset in each cycle of a
+crossing is rejected in ``reg_clk``, and a write that the core half still performs in the
+first three edges is erased at the fourth. A ``TOD_CMD`` load performed at the third edge
+reaches the counter inside its reset, and the first one after the release acts at the
+sixteenth edge, before its ``reg_ack``. After a loss of lock the frozen busy and
+acknowledge flags hold off a new crossing until the core half's reset has cleared them.
+Both resets at 64 ns from a random start, the 6.7 ns abort chain, 70 ``core_clk`` and 10
+``ref_clk`` cycles, scan shift through the two new registers, the 11-cycle packet
+latency, the first beat at the fourteenth edge with ``FRAME_ERR`` counting from there,
+and every pipe control output known from the fourth edge after the clock starts were
+checked as well. The edge numbers of the ``core_rst_n`` rows, the 3.7 ns chain and the
+5.5 ns time delivery chain are correct.

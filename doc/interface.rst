@@ -167,8 +167,8 @@ Offset  Name            Domain  Access  Reset           Fields
 0x000   ``PLL_CTRL``    reg     rw      0x1             [0] enable, [7:4] cfg, driven to the PLL's ``enable`` and ``cfg``
 0x001   ``STATUS``      reg     r, w1c  0               [0] ``pll_lock``, the PLL lock synchronized into ``reg_clk``.
                                                         [1] ``core_reset``, 1 while ``core_rst_n`` is low or the lock is
-                                                        low, set at once and cleared two ``reg_clk`` edges after both are
-                                                        high. [8] ``REJECTED``, sticky, set by a rejected or aborted
+                                                        low, set at once and cleared two ``reg_clk`` edges after the
+                                                        pipes and the bridge's core half leave reset. [8] ``REJECTED``, sticky, set by a rejected or aborted
                                                         access, cleared by writing 1 to bit 8
 0x100   ``TOD_NS``      core    r       0               nanoseconds, and the read captures seconds and fraction of the
                                                         same cycle into the snapshot
@@ -310,18 +310,21 @@ Event                                 Effect
 ====================================  ==========================================================================================
 ``core_rst_n`` falls                  ``STATUS.core_reset`` reads 1 at once. From then every core-target access is rejected,
                                       and an access in its crossing is aborted unless its acknowledge has already been
-                                      taken. The spine's core logic and every pipe enter reset at the third ``core_clk``
-                                      edge, so each pipe still moves two more cycles of traffic before its outputs go to
-                                      zero. The time-of-day counter, its increment, every configuration register and every
+                                      taken. The spine's core logic enters reset at the third ``core_clk`` edge. Every
+                                      pipe, the bridge's core half and the bus fan-out enter it at the fourth, because each
+                                      pipe registers its reset once more at its boundary, so each pipe still moves three
+                                      more cycles of traffic before its outputs go to zero. The time-of-day counter, its increment, every configuration register and every
                                       counter return to their reset values, and every forwarding register is invalidated. The PLL, ``PLL_CTRL``, ``STATUS.REJECTED`` and
                                       ``core_clk_out`` are not affected
-``core_rst_n`` rises                  The spine and the pipes leave reset at the twelfth ``core_clk`` edge, because the
-                                      release is held for eight cycles after the synchronizer. The first beat
-                                      taken is the one captured at the thirteenth edge, and beats before the first ``sop`` are
+``core_rst_n`` rises                  The spine's time-of-day logic leaves reset at the twelfth ``core_clk`` edge, because
+                                      the release is held for eight cycles after the synchronizer. The pipes, the bridge's
+                                      core half and the bus fan-out leave it at the thirteenth. The first beat taken is
+                                      the one captured at the fourteenth edge, and beats before the first ``sop`` are
                                       dropped. The clear sequencer then zeroes all six SRAMs of each pipe in 256 cycles,
                                       during which updates are dropped and counted and table and counter accesses wait.
-                                      ``STATUS.core_reset`` clears at the second ``reg_clk`` edge, and a core-target
-                                      request taken before the core half leaves reset waits in the crossing until it does
+                                      ``STATUS.core_reset`` clears at the second ``reg_clk`` edge after the pipes' release,
+                                      so the register port takes no core-target access while the bridge's core half or a
+                                      pipe is still in reset, and no access or time-of-day write is lost
 ``reg_rst_n`` falls                   The register domain enters reset at the first ``reg_clk`` edge. From then the port
                                       acknowledges nothing, ``STATUS.REJECTED`` is cleared and ``PLL_CTRL`` returns to 0x1, so
                                       ``enable`` is 1 and ``cfg`` is 0. An enabled PLL keeps running, so ``core_clk``,
@@ -335,10 +338,11 @@ Event                                 Effect
                                       After a restart of the PLL, core-target accesses are rejected until the PLL has locked and
                                       the core reset has ended
 PLL enabled after a stop              Lock rises 16 ``ref_clk`` cycles (102.4 ns) after the enable and ``core_clk`` starts with
-(``PLL_CTRL.enable`` written 1,       the core reset asserted. The first two edges of the restarted clock still move the pipes'
-or a register reset)                  old state, so beats in flight when the clock stopped can leave. The reset reaches the
-                                      spine and the pipes at the third edge, and they leave it as after a ``core_rst_n``
-                                      release, if ``core_rst_n`` is high
+(``PLL_CTRL.enable`` written 1,       the core reset asserted. The first three edges of the restarted clock still move the
+or a register reset)                  pipes' old state, so beats in flight when the clock stopped can leave. The reset
+                                      reaches the spine's time-of-day logic at the third edge and the pipes, the bridge's
+                                      core half and the bus fan-out at the fourth, and they leave it as after a
+                                      ``core_rst_n`` release, if ``core_rst_n`` is high
 both resets together                  as ``core_rst_n`` alone for the core domain and as ``reg_rst_n`` alone for the register
                                       domain. An enabled PLL keeps running, so ``core_clk`` does not stop. If software had
                                       disabled the PLL, the core domain leaves reset after the PLL has locked and ``core_rst_n``
@@ -389,11 +393,15 @@ Port                           Rule
 =============================  ======================================================================================
 register port                  acknowledges nothing from the first ``reg_clk`` edge of a register reset until the
                                second edge after its release
-register port, core targets    rejected while ``STATUS.core_reset`` is 1. After a release the first core-target access
-                               reaches the core domain no earlier than 8 ns later, and the spine's core logic and the
-                               pipes leave reset within 4.6 ns
+register port, core targets    rejected while ``STATUS.core_reset`` is 1, which it reads until the second ``reg_clk``
+                               edge after the pipes and the bridge's core half have left reset
 packet inputs                  discarded during a core reset and until the first ``sop`` after it
-pipe register bus              no ``bus_req`` reaches a pipe in reset, by the rule above
+pipe register bus              no ``bus_req`` reaches a pipe in reset. The bridge's core half and the bus fan-out
+                               enter and leave reset in the same cycles as the pipes, one cycle after the spine's
+                               time-of-day logic, so they issue nothing while a pipe is in reset
+time-of-day writes             the time registers are in the bridge's core half, so they hold their reset values,
+                               with no load or adjust, until the pipes leave reset, and a time write is rejected
+                               until ``STATUS.core_reset`` clears
 PLL ``enable`` and ``cfg``     held at 1 and 0 during a register reset, so an enabled PLL keeps running
 =============================  ======================================================================================
 
@@ -408,8 +416,8 @@ returns. The length covers every clock, pipeline and handshake that the resets c
 ==================================================  ====================================  ==================
 Chain that must finish while the reset is held      Steps                                 Longest
 ==================================================  ====================================  ==================
-core reset to every spine and pipe register         synchronizer assertion, two stages    3 core cycles,
-                                                                                          2.7 ns
+core reset to every spine and pipe register         synchronizer assertion, two stages,   4 core cycles,
+                                                    the pipe's boundary stage             3.7 ns
 time delivery, which has no reset, flushed by the   counter cleared, three stages         6 core cycles,
 cleared counter                                                                           5.5 ns
 abort of a crossing: the register domain drops its  one ``reg_clk`` edge, two core        6.7 ns

@@ -11,6 +11,7 @@ module clock_reset (
   output logic       core_clk_out,
   output logic [3:0] pipe_rst_n,
   output logic       spine_rst_n,
+  output logic       bus_rst_n,
   output logic       reg_domain_rst_n,
   output logic       lock_synced,
   output logic       core_active
@@ -21,6 +22,7 @@ module clock_reset (
   logic core_reset_stage;
   logic [2:0] core_hold_count;
   logic core_held_rst_n;
+  logic core_state_rst_n;
 
   // clock selection
   clock_mux u_core_clock_mux (
@@ -72,6 +74,13 @@ module clock_reset (
     spine_rst_n <= core_reset_stage;
   end
 
+  // Each pipe registers its reset once more at its boundary, so the pipes enter and leave
+  // reset one cycle after the spine. The bridge's core half and the bus fan-out follow the
+  // pipes, so that no bus request reaches a pipe that is still in reset.
+  always_ff @(posedge core_clk) begin
+    bus_rst_n <= spine_rst_n;
+  end
+
   // reg domain reset
   reset_sync u_reg_reset_sync (
     .clk        (reg_domain_clk),
@@ -86,11 +95,14 @@ module clock_reset (
     .data_out(lock_synced)
   );
 
-  // Asserts at once, also while the core clock is stopped. A request that it lets through before
-  // the core half leaves reset waits in the handshake until it does.
+  // Asserts at once, also while the core clock is stopped, and releases only once the
+  // bridge's core half and the pipes have left reset, so the register port takes no core
+  // access while the logic behind it is still in reset.
+  assign core_state_rst_n = core_async_rst_n & bus_rst_n;
+
   reset_sync u_core_state_sync (
     .clk        (reg_domain_clk),
-    .async_rst_n(core_async_rst_n),
+    .async_rst_n(core_state_rst_n),
     .sync_rst_n (core_active)
   );
 

@@ -115,13 +115,22 @@ module oam_pipe #(
   logic [23:0]             upd_spi;
   logic [3:0]              upd_bin;
 
+  logic                    local_rst_n;
+
   assign scan_out = 8'h00;
+
+  // reset stage at the boundary
+  // The layout places this register by the rst_n pin and builds the partition's reset
+  // fan-out from it, so the spine's reset route ends at one register.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   pipe_input #(
     .PARSE_WINDOW_BYTES(PARSE_WINDOW_BYTES)
   ) u_input (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .in_valid       (in_valid),
     .in_sop         (in_sop),
     .in_eop         (in_eop),
@@ -163,7 +172,7 @@ module oam_pipe #(
     .PARSE_WINDOW_BYTES(PARSE_WINDOW_BYTES)
   ) u_parser (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .stamp_en        (stamp_en),
     .match_class     (match_class),
     .match_type      (match_type),
@@ -204,7 +213,7 @@ module oam_pipe #(
     .PARSE_WINDOW_BYTES(PARSE_WINDOW_BYTES)
   ) u_record_builder (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .sample_ingress (sample_ingress),
     .pack_meta      (pack_meta),
     .tod_sec        (tod_sec),
@@ -229,7 +238,7 @@ module oam_pipe #(
     .PARSE_WINDOW_BYTES(PARSE_WINDOW_BYTES)
   ) u_realigner (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .dec_sop         (dec_sop),
     .dec_traced      (dec_traced),
     .dec_overflow    (dec_overflow),
@@ -265,7 +274,7 @@ module oam_pipe #(
 
   histogram u_histogram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .upd_valid     (upd_valid),
     .upd_spi       (upd_spi),
     .upd_bin       (upd_bin),
@@ -286,7 +295,7 @@ module oam_pipe #(
 
   pipe_regs u_regs (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .bus_req        (bus_req),
     .bus_we         (bus_we),
     .bus_addr       (bus_addr),

@@ -79,6 +79,7 @@ module oam_stamper (
   logic              reg_domain_clk;
   logic [3:0]        pipe_rst_n;
   logic              spine_rst_n;
+  logic              bus_rst_n;
   logic              reg_domain_rst_n;
   logic              lock_synced;
   logic              core_active;
@@ -131,6 +132,7 @@ module oam_stamper (
     .core_clk_out    (core_clk_out),
     .pipe_rst_n      (pipe_rst_n),
     .spine_rst_n     (spine_rst_n),
+    .bus_rst_n       (bus_rst_n),
     .reg_domain_rst_n(reg_domain_rst_n),
     .lock_synced     (lock_synced),
     .core_active     (core_active)
@@ -176,7 +178,7 @@ module oam_stamper (
     .pll_enable    (pll_enable),
     .pll_cfg       (pll_cfg),
     .core_clk      (core_clk),
-    .core_rst_n    (spine_rst_n),
+    .core_rst_n    (bus_rst_n),
     .bus_start     (bus_start),
     .bus_target    (bus_target),
     .bus_write     (bus_write),
@@ -199,7 +201,7 @@ module oam_stamper (
 
   bus_fanout u_bus_fanout (
     .clk       (core_clk),
-    .rst_n     (spine_rst_n),
+    .rst_n     (bus_rst_n),
     .start     (bus_start),
     .target    (bus_target),
     .write     (bus_write),

@@ -94,9 +94,9 @@ reason = "last flop of a spine scan chain; scan_out has no receiver outside shif
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n", "u_pll.lock"]
+from = ["core_rst_n", "reg_rst_n", "u_pll.lock", "u_clock_reset.bus_rst_n"]
 to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_core_state_sync.*", "u_clock_reset.u_reg_reset_sync.*"]
-reason = "resets assert at once and are released through two stages in the receiving clock; lock holds the core reset until the PLL has locked"
+reason = "resets assert at once and are released through two stages in the receiving clock; lock holds the core reset until the PLL has locked, and the register domain sees the core domain leave reset only once the bridge's core half and the pipes have"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,3 +118,9 @@ scheme = "other"
 from = ["u_pll.clk_out"]
 modes = ["shift"]
 reason = "deselected input of the core clock mux; scan_mode selects scan_clk in shift"
+
+# lockup latches where a scan chain passes from one clock leaf to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching leaf's clock is low, so that a link between two clock leaves holds its data for half a period"
