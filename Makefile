@@ -22,6 +22,7 @@ include tools/simulator.mk
 -include flow/top_back.mk
 -include flow/top_views.mk
 -include flow/pictures.mk
+-include scripts/reports.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/verify.mk
@@ -68,8 +69,10 @@ ci-top-early: build/top/place.def $(addprefix build/pipe/place_views/oam_pipe_,S
 # sign-off of every level from the sources: both levels to GDS, the command at each level, then
 # the project's own scripts on the final databases
 SIGNOFF_STEPS := signoff-pipe signoff-top check-floorplan check-slvt scan-shift reset-xcheck flat-timing ir-total \
-	top-views-check check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input top-views-bad-input
-SIGNOFF_SETTINGS := SCAN_PIPE_NETLIST=$(PIPE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
+	top-views-check pll-report check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input top-views-bad-input \
+	pll-report-bad-input
+SIGNOFF_SETTINGS := SCAN_PIPE_NETLIST=$(PIPE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
+	CHECK_TOP_DEF=$(TOP)/final.def CHECK_PIPE_DEF=$(PIPE)/final.def
 .PHONY: signoff signoff-pipe signoff-top handoff
 signoff: handoff
 	@mkdir -p build/signoff/steps && rm -f build/signoff/steps/*.result
@@ -101,7 +104,7 @@ handoff: pipe-gds pipe-views pipe-handoff-extra top-gds top-views
 ci-pipe-place: pipe-ci
 
 ci-floorplan: top-place
-	$(MAKE) --no-print-directory check-floorplan check-slvt check-bad-inputs
+	$(MAKE) --no-print-directory check-floorplan check-slvt check-bad-inputs CHECK_HALO_WIRING=0
 
 
 # placement-time views of the partition, one corner a session

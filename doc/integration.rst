@@ -8,6 +8,9 @@ forwards it as ``core_clk_out``, so the scheduler and the downstream logic time 
 packet ports against the clock that the block uses. The ports and registers are
 specified in the Interface specification, and the function in the specification.
 
+Measured figures carry the name of the run that produced them, which ``runs/`` records.
+Figures that rest on the abstract SRAM or PLL views are estimates and are marked so.
+
 
 Placement and ports
 ===================
@@ -28,10 +31,56 @@ spine     239.8 to 309.8   north: ``ref_clk``, ``core_rst_n``, ``core_clk_out``.
                            ``scan_in``, ``scan_out``
 ========  ===============  ======================================================================
 
+Every signal pin is on M5. The views and the figures in these notes are for the block in
+orientation N, with these pins by edge:
+
+======  ======================================================================  =====
+Edge    Pins                                                                    Count
+======  ======================================================================  =====
+north   ``in<k>_*``, 585 above each pipe                                        2,340
+north   ``ref_clk``, ``core_rst_n`` and ``core_clk_out`` at x = 268.3, 271.7    3
+        and 274.5 um
+south   ``out<k>_*``, 586 below each pipe                                       2,344
+south   register port, 85 pins from x = 279.5 um east                           85
+south   ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``     75
+======  ======================================================================  =====
+
 The block routes on M1 to M7 and uses M8 and M9 for its power mesh and the ``VDDPLL``
 feed, so no chip-level wiring crosses it. The port budgets assume that each input is
 driven like a ``BUFx2_ASAP7_75t_R`` and that each output drives 4 fF. Each port is
 buffered inside the block.
+
+
+Clocks
+======
+
+The block needs three clocks and gives one:
+
+================  ===  ===========  ===========================================================================
+Clock             Dir  Frequency    Use
+================  ===  ===========  ===========================================================================
+``ref_clk``       in   156.25 MHz   PLL reference only. Its jitter and duty-cycle limits are the clocking
+                                    team's
+``reg_clk``       in   250 MHz      register port and the PLL's ``enable`` and ``cfg``, asynchronous to the
+                                    other clocks
+``scan_clk``      in   100 MHz      every register in ``shift`` mode, held low in ``func`` mode as the
+                                    constraints assume
+``core_clk_out``  out  1.09375 GHz  the core clock after the clock mux, 7 x ``ref_clk``, phase reference of the
+                                    packet ports. It carries ``scan_clk`` in ``shift`` mode
+================  ===  ===========  ===========================================================================
+
+``reg_clk`` and ``ref_clk`` need no relation to each other or to ``core_clk``. The PLL's
+jitter is not part of its views, so the 27 ps of setup and 8 ps of hold uncertainty that
+the block's timing allows on ``core_clk`` must cover it. Each clock reaches the spine
+registers after the insertion delay of its tree inside the block (run r2):
+
+=====================================  ======  ======
+Mean arrival at the spine registers    SS      FF
+=====================================  ======  ======
+``core_clk`` from the PLL's output     432 ps  263 ps
+``reg_clk`` from its pin               494 ps  282 ps
+``scan_clk`` from its pin              598 ps  342 ps
+=====================================  ======  ======
 
 
 Core clock and the packet ports
@@ -44,10 +93,9 @@ offset
 
     d = (mean clock arrival at the pipes' port registers) - (``core_clk_out`` edge at its pin)
 
-The tree is built to hold d within -30 ps to +30 ps at every corner, the same bound as
-the clock offset between the block's two levels. The block's own timing counts the
-packet budgets from the mean arrival, so against ``core_clk_out`` at the block's pins
-the packet ports behave as follows:
+The tree is built to hold d within -30 ps to +30 ps at every corner. The block's own
+timing counts the packet budgets from the mean arrival, so against ``core_clk_out`` at the
+block's pins the packet ports behave as follows:
 
 =======================  ==============================================================================
 Ports                    Requirement or guarantee, from a rising edge of ``core_clk_out`` at its pin
@@ -62,7 +110,8 @@ The wire between the block's pins and the scheduler's or receiver's registers, a
 insertion delay of their own clock trees, are the integrator's. The offset d is measured
 on the routed block by the project's flat timing at the slow and fast corners, which fails
 when its magnitude exceeds 30 ps. It is +17.9 ps at SS and +23.0 ps at FF, with
-``core_clk_out`` 403.6 ps and 240.8 ps after the PLL's output edge.
+``core_clk_out`` 403.6 ps and 240.8 ps after the PLL's output edge (run r2), so the phase
+varies by 5.1 ps between the corners.
 
 ``core_clk_out`` runs only while the PLL is locked. It is low while the PLL is disabled or
 unlocked, and in ``shift`` mode it carries ``scan_clk``. Logic clocked by it must
@@ -104,8 +153,8 @@ until it samples the one-cycle ``reg_ack``, and may present the next access in t
 following cycle. The block's budgets are 2.0 ns each way, counted from the mean arrival
 of ``reg_clk`` at the port registers inside the block. That arrival lags the ``reg_clk``
 pin by the insertion delay of the block's register clock tree, 494 ps at SS and 282 ps
-at FF, so the requester must hold its outputs for that long after the edge at the pin and
-must allow the same delay on ``reg_ack`` and ``reg_rdata``.
+at FF (run r2), so the requester must hold its outputs for that long after the edge at
+the pin and must allow the same delay on ``reg_ack`` and ``reg_rdata``.
 
 The port never blocks. An access to a core-domain register while the core domain is in
 reset or the PLL is unlocked is acknowledged at once with data 0 and sets
@@ -164,32 +213,255 @@ and resets the core domain, and starts it again by writing 1. A register reset w
 PLL is stopped starts it in the same way. A loss of lock, seen as ``STATUS.pll_lock`` at
 0, also resets the core domain, and the PLL relocks by itself while ``ref_clk`` runs and
 ``PLL_CTRL.enable`` is 1. After each of these, software waits as in step 3 and continues
-at step 5. In ``shift`` mode (``scan_mode`` = 1) every register shifts on ``scan_clk``.
-After a shift session ``scan_mode`` returns to 0 while both resets are asserted, because
-the shifted contents are not a valid state.
+at step 5.
+
+
+Scan interface
+==============
+
+The block has 36 scan chains, eight in each partition and four in the spine. Pipe k uses
+``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``, and the spine uses bits 35 to 32. With
+``scan_mode`` at 1 both clock muxes pass ``scan_clk`` to every register, and ``scan_en``
+at 1 shifts. ``scan_en``, ``scan_in`` and ``scan_out`` are timed at half the ``scan_clk``
+period each way, 5.0 ns, counted from the mean ``scan_clk`` arrival given under Clocks.
+The chains are stitched by location after the clock tree, with a lockup latch wherever a
+chain passes from one clock leaf to the next. A lockup latch adds no shift cycle. The
+reset synchronizers are on no chain.
+
+The lengths below come from the shift simulation through every chain of the final
+netlists (``make scan-shift``, run r2). Each partition holds 9,937 scan flops and the
+spine 1,495.
+
+===============================  ==========================  =====  =============
+Chains                           ``scan_in``, ``scan_out``   Flops  Polarity
+===============================  ==========================  =====  =============
+pipe k, chains 0 to 6            bits 8k to 8k+6             1,243  inverting
+pipe k, chain 7                  bit 8k+7                    1,236  non-inverting
+spine, chains 32 to 34           bits 32 to 34               374    non-inverting
+spine, chain 35                  bit 35                      373    inverting
+===============================  ==========================  =====  =============
+
+An inverting chain delivers the complement of the bit that was shifted in. The longest
+chain has 1,243 flops, so one load takes 1,243 ``scan_clk`` cycles, 12.43 us at 100 MHz,
+and unloads the previous pattern at the same time. After a shift session ``scan_mode``
+returns to 0 while both resets are asserted, because the shifted contents are not a valid
+state.
+
+
+PLL
+===
+
+The PLL (cell ``oam_pll``, instance ``u_pll``) makes the core clock from ``ref_clk``.
+Its circuit and layout come from the clocking team. The project writes its views, which
+travel with the block, and the block's GDS leaves the PLL's area empty for the clocking
+team's layout, placed at the instance's origin (262.284, 117.720) um in orientation N.
+The centre is at (274.784, 130.220) um.
+
+Views
+-----
+
+=============================  ==================================================================================
+View                           Content
+=============================  ==================================================================================
+``views/oam_pll.lef``          25 x 25 um outline, signal pins on M5 at the north and south edges, four
+                               ``VDDPLL`` and four ``VSS`` straps on M7, obstructions on M1 to M7 outside the pins
+``views/oam_pll_ss.lib``,      one corner each (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C): pin
+``_tt.lib``, ``_ff.lib``       capacitances, the arc from ``ref_clk`` to ``lock``, leakage. No arc from
+                               ``ref_clk`` to ``clk_out`` and no timing check on ``enable`` or ``cfg``
+``views/oam_pll_model.sv``     behavioural model: ``lock`` 16 ``ref_clk`` cycles after ``enable``, ``clk_out``
+                               at 7 x ``ref_clk`` while locked, both low while disabled or without reference
+=============================  ==================================================================================
+
+Pins
+----
+
+===============  ===  =======================  ===================================================================
+Pin              Dir  Place on M5              Function and timing
+===============  ===  =======================  ===================================================================
+``ref_clk``      in   north edge, x = 268.3    reference from the ``ref_clk`` port through one buffer, timed as
+                                               its own clock of 6.4 ns
+``clk_out``      out  north edge, x = 281.3    7 x ``ref_clk`` to the core clock mux. It is the source of
+                                               ``core_clk``, whose phase to ``ref_clk`` is never timed
+``enable``       in   south edge, x = 271.9    ``PLL_CTRL.enable`` from a ``reg_clk`` register, held to 4.0 ns
+                                               by ``set_max_delay``
+``cfg[3:0]``     in   south edge, x = 272.8    ``PLL_CTRL.cfg``, timed as ``enable``
+                      to 275.7
+``lock``         out  south edge, x = 277.6    asynchronous, 100 ps after ``ref_clk`` in the SS view and 45 ps
+                                               in the FF view. Held to one core period to each receiver,
+                                               without clock latency and without a hold check
+``VDDPLL``       \-   M7, four straps          own supply
+``VSS``          \-   M7, four straps          shared ground
+===============  ===  =======================  ===================================================================
+
+``enable`` and ``cfg`` have no hold check, because the views give the pins no timing
+check. A setup or hold requirement of the PLL on these pins must come with the clocking
+team's views. ``lock`` is synchronized into ``reg_clk`` for ``STATUS.pll_lock`` and gates
+the core reset, which asserts at once and is released through the core reset
+synchronizer, and through the core state synchronizer for ``STATUS.core_reset``.
+
+Keep-out
+--------
+
+The keep-out is the macro grown by 10 um on every side, 45 x 45 um from x = 252.3 to
+297.3 um and y = 107.7 to 152.7 um, a placement blockage of the top's floorplan. The
+LEF obstructs M1 to M7 over the macro, and the core power straps stop at the keep-out,
+so only the PLL's own M8 and M9 straps pass over it. Measured on the routed layout of
+run r2:
+
+=========================================  =============================================================
+Item                                       Result
+=========================================  =============================================================
+nearest cell                               10.04 um from the outline, a tap cell just outside the
+                                           south-east corner of the keep-out
+cells within 10 um                         0
+signal wires below M8 over the macro       0 of 22,044 routed signal nets
+nets that enter the outline                8, each only on its own PLL pin
+=========================================  =============================================================
+
+The distance is the larger of a cell's x and y gaps to the outline, because the keep-out
+is square.
+
+Supply
+------
+
+``VDDPLL`` is fed at two points on the PLL's outer M9 straps and shares ``VSS`` with the
+core. The figures below rest on the specification's 4 mW for the PLL, which has no
+current profile of its own, so they are estimates (run r2):
+
+=============================================  ====================================================
+Item                                           Value
+=============================================  ====================================================
+PLL current at 4 mW and 0.63 V                 6.35 mA
+load in the static IR analysis                 4.03 mW, 6.39 mA (the 4 mW and the SS view's
+                                               26 uW of leakage and switching)
+feed point 1, (266.0, 130.2) um on M9          3.27 mA, 51.1% of the current
+feed point 2, (284.0, 130.2) um on M9          3.13 mA, 48.9% of the current
+static drop at the PLL's ``VDDPLL`` pins       3.82 mV, 0.61% of 0.63 V, against 2% (12.6 mV)
+resistance from the feed points to the pins    0.60 ohm, against 1.98 ohm at 6.35 mA
+=============================================  ====================================================
+
+The shares come from the currents of the sign-off IR analysis in the resistors that leave
+each feed point, and add up to the analysis's load. The resistance is the drop over that
+load.
+
+Interface paths
+---------------
+
+The paths between the PLL and the register domain, from the sign-off timing of the top in
+``func`` mode (run r2, estimates, because the pins' loads and the ``lock`` arc are those
+of the views):
+
+================================================  ===========================  ==========  ==========
+Path                                              Bound                        Slack, SS   Slack, FF
+================================================  ===========================  ==========  ==========
+``PLL_CTRL.enable`` register to ``enable``        4.0 ns from ``reg_clk``      +3,180.9    +3,566.6
+``PLL_CTRL.cfg`` registers to ``cfg[3:0]``,       4.0 ns from ``reg_clk``      +3,171.0    +3,563.5
+worst bit (``cfg[3]``)
+``lock`` to the ``reg_clk`` lock synchronizer     914 ps, no clock latency     +742.8      +835.1
+================================================  ===========================  ==========  ==========
+
+Slacks are in ps. The sign-off crossings report lists ``lock`` (a ``ref_clk`` output) into
+the core reset synchronizer (``core_clk``) and the core reset state synchronizer
+(``reg_clk``), both as reset crossings, and into the lock synchronizer (``reg_clk``) as a
+synchronized crossing. Both entries pass in run r2.
+
+``make pll-report`` writes all of these figures to ``build/reports/pll.txt`` from the top's
+sign-off run, its routed DEF, the feed points and the PLL's views, and stops with the
+name of any input that lacks a figure.
 
 
 Power feeds
 ===========
 
-=============  =================================================================================
-Net            Feed
-=============  =================================================================================
-``VDD``        M8 and M9 mesh of the block, fed at bump locations on a grid of about 50 um
-``VSS``        same mesh, shared by the cells, the SRAMs and the PLL
-``VDDPLL``     two bump points directly above the PLL at (266.0, 130.2) and (284.0, 130.2) um,
-               through M8 and M9 to
-               its M7 pins, kept apart from ``VDD``
-=============  =================================================================================
+=============  ========================================================================  ======
+Net            Feed                                                                      Points
+=============  ========================================================================  ======
+``VDD``        28 of the 55 bump sites of an 11 x 5 grid (49.96 x 52.06 um), in a        84
+               checkerboard with ``VSS``. Each site feeds the three M9 straps of its
+               net under its 16 um pad
+``VSS``        the other 27 sites, shared by the cells, the SRAMs and the PLL. The       81
+               site over the PLL feeds its three ``VSS`` straps at x = 269, 275 and
+               281 um
+``VDDPLL``     two points directly above the PLL at (266.0, 130.2) and                   2
+               (284.0, 130.2) um, through M8 and M9 to its M7 pins, kept apart from
+               ``VDD``
+=============  ========================================================================  ======
+
+The feed points are listed in ``signoff/oam_stamper.power.toml``, which the top's grid
+script writes. The sign-off IR analysis takes each of them as an ideal supply, so the
+chip must deliver the nominal supply at every point. The two ``VDDPLL`` points stand 9 um
+either side of the ``VSS`` site over the PLL, closer than a bump pitch, so the chip's
+redistribution must bring ``VDDPLL`` to both from bumps of its own.
 
 The block holds 3% of the supply (18.9 mV at 0.63 V) per rail from its bumps to its
-cells, 2% in the top grid and 1% in the partitions. The package and chip grid must
-deliver the nominal supply at the bumps. The PLL draws 4 mW (6.35 mA at 0.63 V) and
-``VDDPLL`` holds 2% (12.6 mV), which allows 1.98 ohm from the bumps to the PLL's pins.
-The power of the block is 92 mW for the 24 SRAMs, as an estimate from their abstract
-models, 4 mW for the PLL, and the logic power that the sign-off power check reports on
-the workload's activity. The static drop of each rail is reported by the sign-off IR
-check at each level and added up per rail by the project's own check.
+cells, 2% in the top grid and 1% in the partitions. The PLL draws 4 mW (6.35 mA at
+0.63 V) and ``VDDPLL`` holds 2% (12.6 mV), which allows 1.98 ohm from the bumps to the
+PLL's pins. The power of the block is 92 mW for the 24 SRAMs, as an estimate from their
+abstract models, 4 mW for the PLL, and the logic power that the sign-off power check
+reports on the workload's activity. The static drop of each rail is reported by the
+sign-off IR check at each level and added up per rail by the project's own check:
+
+=============  ========================  ==============  =====  =====
+Net            Top grid, worst at        Partition grid  Total  Limit
+=============  ========================  ==============  =====  =====
+``VDD``        1.58%, ``u_pipe_e2``      0.23%           1.81%  3%
+``VSS``        1.68%, ``u_pipe_w2``      0.25%           1.92%  3%
+``VDDPLL``     0.61%, ``u_pll``          none            0.61%  2%
+=============  ========================  ==============  =====  =====
+
+These are estimates, because the SRAM and PLL loads rest on their abstract views (run r2).
+
+
+Partition budgets
+=================
+
+Each partition is timed alone against the budgets that ``constraints/oam_pipe.func.sdc``
+and ``constraints/oam_pipe.shift.sdc`` set on its ports. Every delay counts from the mean
+clock arrival at the partition's own registers, so its insertion delay cancels. Every
+input is driven like a ``BUFx2_ASAP7_75t_R``, and every output drives 4 fF. The skew
+inside a partition is part of its own timing, and the top holds the skew through both
+levels to 100 ps.
+
+The packet budgets leave the top 25 ps of band wire and allow the spine registers to sit
+up to 30 ps from the partition's mean arrival, the clock offset between the levels:
+425 = 370 + 25 + 30 ps in, and 510 = 455 + 25 + 30 ps out. The time, bus and reset ports
+have half the core period each way, which holds the spine's launching or capturing
+register, the route to the outer partitions and the same offset. The minimum delays follow
+the fastest arrival that the top delivers to each group at FF in flat timing, rounded down
+to leave at least 4 ps. The bus return registers in the spine take their hold up to 11 ps
+after the partition's mean arrival, so the bus outputs have a minimum output delay below
+zero.
+
+Beside each budget stand the worst slacks of the paths through the group in the
+partition's own sign-off (setup at SS, hold at FF), and what flat timing of the whole
+block finds at the partition pins in the worst of the four places. For inputs that is the
+earliest arrival at FF and its margin over the minimum delay. For outputs it is the
+margin to the top's setup requirement at SS and hold requirement at FF. The setup side of
+the inputs in flat timing is part of each place's worst setup slack, +28.4 ps at SS in
+every place. Delays and slacks are in ps (run r2).
+
+===========  ============================================  =====  =====  ================  ================  ==========================================
+Mode         Group                                         Max    Min    Partition setup   Partition hold    Flat timing, worst place
+===========  ============================================  =====  =====  ================  ================  ==========================================
+func         packet in: ``in_*``                           425    5      +233.7            +14.0             from 10.4, +5.4 over the minimum (E1)
+func         time: ``time_sec``, ``time_ns``               457    15     +216.1            +8.9              from 23.3, +8.3 (W1)
+func         bus in: ``bus_req``, ``bus_we``,              457    20     +93.7             +14.7             from 29.5, +9.5 (E1)
+             ``bus_addr``, ``bus_wdata``
+func         reset: ``rst_n``                              457    20     +46.7             +25.0             from 26.8, +6.8 (W1)
+func         scan in: ``scan_en``, ``scan_in``             457    0      +59.3             +17.9             held constant by the top
+func         packet out: ``out_*``                         510    0      +171.2            +60.1             setup +116.7 (W2), hold +52.5 (E1)
+func         bus out: ``bus_ack``, ``bus_rdata``           457    -8     +131.9            +65.4             setup +201.1 (E2), hold +35.9 (E1)
+func         scan out: ``scan_out``                        457    0      +167.5            +48.3             not timed at the top in ``func``
+shift        scan in: ``scan_in``                          5,000  0      +4,674.0          +17.9             from 5.9, +5.9 (W1)
+shift        packet in: ``in_*``                           5,000  -15    +4,744.5          +14.0             from -10.0, +5.0 (E1)
+shift        spine inputs: ``scan_en``, ``rst_n``,         5,000  0      +4,589.5          +8.9              from 4.6, +4.6 (W1)
+             ``time_*``, bus inputs
+shift        packet and bus out: ``out_*``, ``bus_ack``,   5,000  0      +4,674.7          +60.1             setup +4,658.2 (W2), hold +36.0 (E1)
+             ``bus_rdata``
+shift        scan out: ``scan_out``                        5,000  0      +4,710.4          +48.3             setup +3,448.5 (W2), hold +91.7 (W1)
+===========  ============================================  =====  =====  ================  ================  ==========================================
+
+The half-period budgets are 457.1 ps in ``func`` and 5,000 ps in ``shift``.
 
 
 Hand-off views
@@ -210,6 +482,8 @@ Liberty            ``oam_stamper_SS.lib``, ``_TT`` and ``_FF``, one corner a ses
 netlist            ``oam_stamper.v`` with supply pins, the partitions as cells
 SPEF               ``oam_stamper_<corner>.spef`` and ``oam_pipe_<corner>.spef``
 SDC                ``oam_stamper.func.sdc`` and ``oam_stamper.shift.sdc``
+PLL                ``views/oam_pll.lef``, ``views/oam_pll_ss.lib``, ``_tt.lib``, ``_ff.lib`` and
+                   ``views/oam_pll_model.sv``, as under PLL
 =================  ==================================================================================
 
 The timing model relates every packet port to ``ref_clk``. The PLL's Liberty has no arc
@@ -220,8 +494,5 @@ clocks its hold and clock-to-output figures are 430 to 446 ps optimistic. Its ar
 within 18 ps of flat timing at SS and 10 ps at FF. The SDC copies source the sign-off
 command's helper for the port budgets (``at_mean_arrival``).
 
-The PLL's own views (``views/oam_pll.lef``, ``views/oam_pll_ss.lib``,
-``views/oam_pll_tt.lib``, ``views/oam_pll_ff.lib`` and the behavioural model
-``views/oam_pll_model.sv``) travel with the block, because the PLL is a black box whose
-circuit comes from the clocking team. The README states whether the delivered views
-are signed off.
+The PLL's views travel with the block, because the PLL is a black box whose circuit comes
+from the clocking team. The README states whether the delivered views are signed off.

@@ -27,8 +27,10 @@ check-channels: | $(CHECKS)
 	$(call layout,scripts/channel_widths.tcl,$(CHECKS)/channels.log)
 	grep '^check' $(CHECKS)/channels.log
 
+# The wiring over the PLL is judged on a routed layout only, so CI's placement leaves it out.
+CHECK_HALO_WIRING ?= 1
 check-halo: | $(CHECKS)
-	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_HALO_UM=$(PLL_HALO_UM) \
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_HALO_UM=$(PLL_HALO_UM) CHECK_HALO_WIRING=$(CHECK_HALO_WIRING) \
 	$(call layout,scripts/pll_halo.tcl,$(CHECKS)/halo.log)
 	grep '^check' $(CHECKS)/halo.log
 
@@ -36,7 +38,7 @@ check-targets: | $(CHECKS)
 	CHECK_DEF=$(CHECK_PIPE_DEF) $(CHECK_SETTINGS) \
 	$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/targets_pipe.log)
 	grep '^check' $(CHECKS)/targets_pipe.log
-	CHECK_DEF=$(CHECK_TOP_DEF) $(CHECK_SETTINGS) \
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_PARTITION_DEF=$(CHECK_PIPE_DEF) $(CHECK_SETTINGS) \
 	$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/targets_top.log)
 	grep '^check' $(CHECKS)/targets_top.log
 
@@ -54,8 +56,16 @@ check-bad-inputs: | $(CHECKS)
 	if ( PIPE_LEF=tests/cases/partition_outline.lef CHECK_DEF=tests/cases/pll_halo_intrusion.def \
 		CHECK_HALO_UM=$(PLL_HALO_UM) \
 		$(call layout,scripts/pll_halo.tcl,$(CHECKS)/bad_halo.log) ); then exit 1; fi
-	if ( PIPE_LEF=tests/cases/partition_outline.lef CHECK_DEF=tests/cases/bad_top_floorplan.def $(CHECK_SETTINGS) \
+	if ( PIPE_LEF=tests/cases/partition_outline.lef CHECK_DEF=tests/cases/bad_top_floorplan.def \
+		CHECK_PARTITION_DEF=tests/cases/partition_rows.def $(CHECK_SETTINGS) \
 		$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/bad_targets.log) ); then exit 1; fi
+	if ( PIPE_LEF=tests/cases/partition_pins.lef CHECK_DEF=tests/cases/shifted_partition.def \
+		CHECK_PARTITION_DEF=tests/cases/partition_rows.def $(CHECK_SETTINGS) \
+		$(call layout,scripts/floorplan_targets.tcl,$(CHECKS)/bad_grid.log) ); then exit 1; fi
+	grep '^check fault: u_pipe_e1: pin centres 0.018 um off the top.s M5 tracks' $(CHECKS)/bad_grid.log
+	grep '^check fault: u_pipe_e1: cell sites 0.018 um off the top.s site grid' $(CHECKS)/bad_grid.log
+	grep '^check fault: u_pipe_w1: partition row .* other rail order' $(CHECKS)/bad_grid.log
+	! grep -e '^check fault: u_pipe_w2' -e '^check fault: u_pipe_e2' $(CHECKS)/bad_grid.log
 	if python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) tests/cases/slvt_heavy.v; then exit 1; fi
 	@echo "every check failed on its bad input"
 
