@@ -363,7 +363,13 @@ also held while the PLL lock is low. Its release is held for eight more core cyc
 after the synchronizer, so that the partitions' data stages are flushed even when the
 core clock has just returned after a stop, while an assertion passes at once. The core
 reset then passes two more register stages to the spine logic and, as ``rst_n``, to each
-partition, the same for all four. Every other register that has a reset has a synchronous one, because no
+partition, the same for all four. Each partition registers ``rst_n`` once more in a
+register placed by its pin, from which its own reset fan-out is built, so the spine's
+reset route ends at one register in each partition and the partition's reset timing does
+not depend on the top. The partitions therefore enter and leave reset one cycle after the
+spine's time-of-day logic. The bridge's core half and the bus fan-out take the same
+delayed reset, so that no bus request reaches a partition in reset and no time write is
+performed before the partitions leave reset. Every other register that has a reset has a synchronous one, because no
 ASAP7 scan flop has an asynchronous reset. The synchronizers stay off the scan
 chains, and no chain ends on a synchronizer's first stage.
 
@@ -437,6 +443,10 @@ north edge, so that the edge rail keeps its via stacks to M7.
 Partition
 ---------
 
+.. image:: images/oam_pipe_layout.png
+   :width: 250
+   :alt: routed partition with its SRAM columns, cells coloured by unit and its pins
+
 The six SRAMs stand in two columns along the outer edge of the partition. Each column
 holds one ``fakeram7_256x34`` (8.93 x 42.0 um) at its north end and two
 ``fakeram_256x128`` (16.72 x 84.0 um) below it, 42 + 84 + 84 = 210 um tall, centred in
@@ -487,14 +497,30 @@ cell-free halo, so the keep-out is 45 x 45 um from x = 252.3 to 297.3 um and y =
 below M8. Its ``ref_clk`` and ``clk_out`` pins are on its north edge and its ``enable``,
 ``cfg`` and ``lock`` pins on its south edge, all on M5.
 
-The PLL splits the spine. The time-of-day counter, time delivery and the core clock mux
-lie north of it, the register bridge, bus fan-out and register clock logic south of it.
-The spine keeps 12.5 um on each side of the halo (70 - 45 = 25 um). The strips carry the
-time registers' values from the bridge to the counter and the count back for reads
-(about 300 wires), the core reset copies, ``scan_clk`` and the scan links. Each strip
-has about 800 vertical tracks (M3, M5 and M7 at 36, 48 and 64 nm pitch), so the two give
-about 1,600 against about 320 wires. The spine logic is kept to regions north and south
-of the PLL, and the strips carry wiring.
+The PLL splits the spine, which keeps 12.5 um on each side of the halo (70 - 45 = 25 um).
+The register port pins lie on the south edge, the time pins of the partitions at the
+north end of their spine-facing edges and the bus pins at the south end. The plan put
+the time-of-day counter north of the PLL and the register bridge south of it, which
+would have needed a register stage between the bridge's time registers and the counter.
+The spine is placed without regions, and the placement follows the data flow on its own
+(picture below, cells coloured by unit, from ``make doc/images/oam_stamper_spine.png``):
+
+* the register bridge (496 registers) and the bus fan-out (320) sit south of the PLL,
+  between the register port pins and the bus pins,
+* the time-of-day counter (302 registers) sits beside the bridge, whose time registers
+  are its only writers, so the load, adjust and increment paths are short,
+* the time fan-out carries the count north past the PLL in its first stage (50 of its
+  62 first-stage registers north of the PLL), and its per-pipe copies stand at the
+  inner partitions' time pins and in the north band for the outer partitions.
+
+The count thus crosses the PLL once, between two registers of the fan-out, through the
+strips beside the halo. Each strip has about 800 vertical tracks (M3, M5 and M7 at 36,
+48 and 64 nm pitch), against the 62 bits of the count, the core reset copies,
+``scan_clk`` and the scan links. No region and no extra register stage is needed.
+
+.. image:: images/oam_stamper_spine.png
+   :width: 300
+   :alt: placed spine with its cells coloured by unit, the PLL and its halo
 
 Bands, channels and pins
 ------------------------
@@ -555,10 +581,15 @@ balances the spine registers against each partition's pin arrival plus its inter
 insertion delay, within the 30 ps clock offset of the budgets. The ``core_clk_out``
 branch is balanced the same way against the partitions' port registers. The skew through
 the hierarchy is held to 100 ps. The register clock has a small tree in the south spine.
-On the routed block the skew through the hierarchy is 45.8 ps at SS and 31.0 ps at FF,
-and ``core_clk_out`` is 17.9 ps and 23.0 ps ahead of the mean arrival at the registers
-(flat timing, run t3). The spine registers sit 36.5 ps after the partitions' registers at
-SS, which keeps the partitions' inputs clear of hold at FF without buffers.
+The top's tree builder cannot see the partitions' registers, so it aims the spine
+registers 38 ps after each partition's ``clk`` pin plus the insertion delay that the
+partition's timing model gives (the mean of its shortest and longest clock path). That
+estimate puts the partitions' registers about 27 ps earlier than they are, so in flat
+timing, which times both levels with their own parasitics and takes each level's mean
+over its registers, the spine sits within a few ps of the partitions, well inside the
+30 ps of the budgets. Flat timing reports this offset for each partition, mode and
+corner beside its 30 ps budget and fails when it is exceeded. The measured skew, offset
+and ``core_clk_out`` phase are in the README, from the run named there.
 
 
 Timing budgets
@@ -580,13 +611,40 @@ clock offset between levels     30 ps      spine registers against partition reg
 partition north input delay     425 ps     370 + 25 + 30, leaves 462 ps inside the partition
 partition south output delay    510 ps     455 + 25 + 30, leaves 377 ps inside the partition
 partition time and bus ports    457 ps     50% of the period each way, spine registers launch and capture
-partition reset and scan ports  457 ps     50% of the period each way, registered at the spine
+partition reset and scan ports  457 ps     50% of the period each way, registered at the spine and, for the
+                                           reset, again at the partition's pin
 register port                   2.0 ns     specification, of the 4.0 ns ``reg_clk`` period each way
 scan ports                      5.0 ns     50% of the ``scan_clk`` period each way, ``shift`` mode
 PLL ``enable`` and ``cfg``      4.0 ns     one ``reg_clk`` period, ``set_max_delay`` from the reg registers
 clock-domain crossings          914 ps     one core period, without clock latency and without a hold check
 skew through the hierarchy      100 ps     specification
 ==============================  =========  =====================================================================
+
+The minimum delays of the partition's ports follow the fastest arrival that the top
+gives each port group at FF in flat timing, counted from the partition's own mean clock
+arrival, and rounded down to leave at least 4 ps. They replace the 0 ps that the
+partition first assumed, which made it add hold delay that the top's wires already
+give. The top's own ports keep 0 ps.
+
+==============================  ==========  ==========  ==================================================
+Partition port group            func        shift       Fastest arrival from the top at FF (func, shift)
+==============================  ==========  ==========  ==================================================
+packet inputs                   5 ps        -15 ps      10.4 ps, -10.0 ps: port buffer and band wire
+time                            15 ps       0 ps        23.3 ps, 4.6 ps: fan-out register and route
+bus inputs                      20 ps       0 ps        29.5 ps, 10.8 ps: fan-out register and route
+``rst_n``                       20 ps       0 ps        26.8 ps, 8.2 ps: reset register and route
+``scan_en``, ``scan_in``        0 ps        0 ps        held by the top in func, 5.9 ps in shift
+bus outputs (minimum output)    -8 ps       0 ps        the return registers take hold up to 11.1 ps after
+                                                        the partition's mean arrival in func
+packet and scan outputs         0 ps        0 ps        the top's loads need no more
+==============================  ==========  ==========  ==================================================
+
+In shift the spine's registers lead the partitions' by 4 to 6 ps at FF, and the top's
+input budgets count from the spine's reference register with the early derate and
+without common-path credit, so the packet inputs can reach a partition 10 ps before its
+mean arrival. The partition's flow therefore repairs hold in both modes on its extracted
+wires. The arrivals above are from flat timing of run t3, and flat timing checks the
+minimums in all four places on every run.
 
 The two levels fit together exactly: 370 + 25 + 30 + 462 + 27 = 914 ps on the input side
 and 455 + 25 + 30 + 377 + 27 = 914 ps on the output side. Every partition input goes
