@@ -69,8 +69,8 @@ ci-top-early: build/top/place.def $(addprefix build/pipe/place_views/oam_pipe_,S
 # sign-off of every level from the sources: both levels to GDS, the command at each level, then
 # the project's own scripts on the final databases
 SIGNOFF_STEPS := signoff-pipe signoff-top check-floorplan check-slvt scan-shift reset-xcheck flat-timing ir-total \
-	top-views-check pll-report check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input top-views-bad-input \
-	pll-report-bad-input
+	top-views-check pll-report drc-windows hold-report check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input \
+	top-views-bad-input pll-report-bad-input drc-windows-bad-input
 SIGNOFF_SETTINGS := SCAN_PIPE_NETLIST=$(PIPE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
 	CHECK_TOP_DEF=$(TOP)/final.def CHECK_PIPE_DEF=$(PIPE)/final.def
 .PHONY: signoff signoff-pipe signoff-top handoff

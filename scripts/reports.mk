@@ -47,3 +47,18 @@ hold-report:
 	HOLD_DEF=$(TOP)/final.def HOLD_EXTRA_LEFS="$(PIPE_LEF) $(PLL_LEF)" \
 	$(call layout,scripts/hold_cells.tcl,$(REPORTS)/hold_top.log)
 	grep -h -A20 '^hold cells' $(REPORTS)/hold_pipe.log $(REPORTS)/hold_top.log
+
+# the top's sampled DRC windows by the partition or area they fall on, from its sign-off run
+DRC_WINDOWS_RUN ?= build/signoff/oam_stamper
+.PHONY: drc-windows drc-windows-bad-input
+drc-windows:
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/drc_windows.py --drc $(DRC_WINDOWS_RUN)/drc --def $(DRC_WINDOWS_RUN)/layout/final.def \
+		--pipe-lef $(PIPE_LEF) --pll-lef $(PLL_LEF) | tee $(REPORTS)/drc_windows.txt
+
+# a run folder without windows
+drc-windows-bad-input:
+	if $(PYTHON_EXE) scripts/drc_windows.py --drc tests/cases/ir_sum --def $(DRC_WINDOWS_RUN)/layout/final.def \
+		--pipe-lef $(PIPE_LEF) --pll-lef $(PLL_LEF) 2> $(REPORTS)/drc_windows_bad.log; then exit 1; fi
+	grep -q '^error: no window' $(REPORTS)/drc_windows_bad.log
+	@echo "the DRC window count failed on its bad input"
