@@ -27,16 +27,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # The minimum delays follow the fastest arrivals that the top gives each group at the
-# fast corner in flat timing (port buffer and band wire, or the spine's launching register
-# and route), counted from this level's mean clock arrival and rounded down to leave at
-# least 4 ps. Flat timing checks them in all four places. The bus return registers in the
-# spine take their hold up to 11 ps after this level's mean arrival, so the bus outputs
-# get a minimum output delay below zero.
+# fast and slow corners in flat timing (port buffer and band wire, or the spine's
+# launching register and route), counted from this level's mean clock arrival, with at
+# least 4 ps in hand, since each level's hold repair moves the other's arrivals. Flat
+# timing checks them in all four places. The packet inputs come from the top's ports
+# through one buffer, with the early derate on the top's reference register and no
+# common-path credit, so they can arrive before the mean. The bus return registers in the
+# spine take their hold up to 30 ps after this level's mean arrival at the slow corner,
+# so the bus outputs get a minimum output delay below zero.
 
 # north packet inputs
 set packet_in [get_ports {in_valid in_sop in_eop in_empty[*] in_data[*] in_meta[*]}]
 set_input_delay {*}$outside -max 425 $packet_in
-set_input_delay {*}$outside -min 5 $packet_in
+set_input_delay {*}$outside -min -15 $packet_in
 
 # south packet outputs
 set packet_out [get_ports {out_valid out_sop out_eop out_err out_empty[*] out_data[*] out_meta[*]}]
@@ -54,11 +57,11 @@ set_input_delay {*}$outside -max $half_period $bus_in
 set_input_delay {*}$outside -min 20 $bus_in
 set bus_out [get_ports {bus_ack bus_rdata[*]}]
 set_output_delay {*}$outside -max $half_period $bus_out
-set_output_delay {*}$outside -min -8 $bus_out
+set_output_delay {*}$outside -min -26 $bus_out
 
 # reset from the spine
 set_input_delay {*}$outside -max $half_period [get_ports rst_n]
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
+set_input_delay {*}$outside -min 10 [get_ports rst_n]
 
 # scan from the spine, held by the top in this mode
 set scan_ports [get_ports {scan_en scan_in[*]}]

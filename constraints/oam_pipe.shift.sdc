@@ -27,10 +27,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # The minimum delays follow the fastest arrivals that the top gives each group at the
-# fast corner in flat timing, counted from this level's mean clock arrival and rounded
-# down to leave at least 4 ps. In shift the partitions' registers sit a few ps after the
-# spine's, so the packet inputs, which come from the top's ports through one buffer,
-# arrive before the mean.
+# fast and slow corners in flat timing, counted from this level's mean clock arrival,
+# with at least 4 ps in hand, since each level's hold repair moves the other's arrivals.
+# In shift the top's input budgets count from the spine's reference register with the
+# early derate and no common-path credit, so the packet inputs, which come from the top's
+# ports through one buffer, arrive up to 40 ps before the mean.
 
 # scan chains
 set_input_delay {*}$outside -max $half_period [get_ports {scan_in[*]}]
@@ -41,12 +42,14 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # packet inputs, driven by the tester through the top's ports
 set packet_in [get_ports {in_*}]
 set_input_delay {*}$outside -max $half_period $packet_in
-set_input_delay {*}$outside -min -15 $packet_in
+set_input_delay {*}$outside -min -45 $packet_in
 
 # scan enable, reset, time and bus, from spine registers or the tester
-set spine_in [get_ports {scan_en rst_n time_* bus_req bus_we bus_addr[*] bus_wdata[*]}]
+set spine_in [get_ports {scan_en time_* bus_req bus_we bus_addr[*] bus_wdata[*]}]
 set_input_delay {*}$outside -max $half_period $spine_in
 set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -max $half_period [get_ports rst_n]
+set_input_delay {*}$outside -min -10 [get_ports rst_n]
 set other_out [get_ports {out_* bus_ack bus_rdata[*]}]
 set_output_delay {*}$outside -max $half_period $other_out
 set_output_delay {*}$outside -min 0 $other_out

@@ -12,7 +12,7 @@ gds = "build/pipe/final.gds"
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.005, 0.425]
+input_ns = [-0.015, 0.425]
 
 [[timing.port]]
 name = "out_*"
@@ -47,17 +47,17 @@ input_ns = [0.020, 0.4571]
 [[timing.port]]
 name = "bus_ack"
 modes = ["func"]
-output_ns = [-0.008, 0.4571]
+output_ns = [-0.026, 0.4571]
 
 [[timing.port]]
 name = "bus_rdata*"
 modes = ["func"]
-output_ns = [-0.008, 0.4571]
+output_ns = [-0.026, 0.4571]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.020, 0.4571]
+input_ns = [0.010, 0.4571]
 
 [[timing.port]]
 name = "scan_en"
@@ -75,11 +75,16 @@ modes = ["func"]
 output_ns = [0.0, 0.4571]
 
 # shift: every data port at half the scan period; the packet inputs, from the top's ports
-# through one buffer, arrive up to 10 ps before this level's mean arrival at the fast corner
+# through one buffer, arrive up to 40 ps before this level's mean arrival
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
-input_ns = [-0.015, 5.0]
+input_ns = [-0.045, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.010, 5.0]
 
 [[timing.port]]
 name = "*"

@@ -117,7 +117,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -skip_pin_swap -hold_margin 10
+# The kit's delay cells stand in for buffers in hold repair, at about half the area for
+# the delay. Their narrow pins are not used elsewhere.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+repair_timing -hold -skip_pin_swap -hold_margin 0
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,8 @@ set_propagated_clock [all_clocks]
 # and without taking buffers out.
 set repair [list -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M6]]
+# The kit's delay cells stand in for buffers in hold repair, as in the earlier stages.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 if {$::env(REPAIR_HOLD)} {
     repair_routed_timing -hold_margin 5 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} {*}$repair
 } else {

@@ -89,30 +89,39 @@ proc chain_head {block chain} {
     error "scan_in\[$chain\] reaches no scan input through buffers"
 }
 
+# Each scan_out port gets a new buffer of its own beside its chain's new last flop. The
+# old path to the port may share buffers with functional loads after repair, so only its
+# cells left without a load are taken out.
 proc chain_tail {block chain} {
-    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set pin ""
-    for {set depth 0} {$depth < 20} {incr depth} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0 &&
+            [llength [lsearch -all -inline -not [lmap iterm [$old getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : ""}
+            }] ""]] == 0} {
         set driver ""
-        foreach iterm [$net getITerms] {
+        foreach iterm [$old getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver $iterm
+                set driver [$iterm getInst]
             }
         }
-        if {$driver eq ""} {
+        odb::dbNet_destroy $old
+        if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
             break
         }
-        set inst [$driver getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            return $pin
-        }
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            break
-        }
-        set pin [$inst findITerm A]
-        set net [$pin getNet]
+        set input [$driver findITerm A]
+        set old [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
     }
-    error "scan_out\[$chain\] is reached from no scan flop through buffers"
+
+    # The port's net keeps the port's name, so the netlist joins them without an alias.
+    set net [odb::dbNet_create $block [$port getName]]
+    $port connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_leaf_buffer_$chain]
+    [$buffer findITerm Y] connect $net
+    return [$buffer findITerm A]
 }
 
 set heads {}
@@ -174,8 +183,8 @@ for {set position 0} {$position < $chain_count} {incr position} {
     }
 
     set out_pin [lindex $tails $position]
-    $out_pin disconnect
     $out_pin connect $link
+    move_beside [$out_pin getInst] $previous
 
     puts $report [format "chain %d: %d flops, %d lockup latches, scan_in\[%d\] %s ... %s scan_out\[%d\]" \
         $chain [llength $links] $chain_lockups $chain [$first getName] [$previous getName] $chain]

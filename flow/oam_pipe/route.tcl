@@ -23,7 +23,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -skip_pin_swap -hold_margin 8
+# The kit's delay cells stand in for buffers in hold repair, at about half the area for
+# the delay. Their narrow pins are not used elsewhere.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+repair_timing -hold -skip_pin_swap -hold_margin 3
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(PIPE_REPORTS)/6_route_congestion_repaired.rpt

@@ -290,12 +290,15 @@ foreach inst $trunk_cells {
 detailed_placement
 
 # timing repair
-# Hold is repaired without a margin here. Two thousand partition inputs come within 5 ps
+# Hold is repaired without a margin here, and the kit's delay cells stand in for buffers,
+# at about half the area for the delay. Two thousand partition inputs come within 5 ps
 # of their hold at the fast corner, and a margin would put a buffer on each.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -skip_pin_swap
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 report_clock_latency -include_internal_latency

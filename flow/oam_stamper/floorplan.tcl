@@ -14,15 +14,17 @@ set pipe_width [expr {[$pipe_master getWidth] / double($dbu)}]
 set pipe_height [expr {[$pipe_master getHeight] / double($dbu)}]
 
 # Origins snap to 0.432 um in x (sites and M3, M5 tracks alike) and 2.16 um in y (rows and M4
-# tracks), so that the partitions' pins stay on the top's tracks. An east copy is shifted by
-# the remainder of its width, which puts its mirrored pins back on track.
+# tracks), so that the partitions' pins stay on the top's tracks. A mirrored east copy needs
+# its origin 0.216 um off that grid, less the remainder of its width, so that both its pins
+# and its rows land on the top's tracks and sites. The shift is taken westward, which keeps
+# the die inside its outline.
 set x_grid 0.432
 set y_grid 2.16
 set band [snap $::env(TOP_BAND_UM) $y_grid]
 set die_height [expr {$pipe_height + 2 * $band}]
-set mirror_shift [expr {fmod(0.024 - $pipe_width, 0.048)}]
-if {$mirror_shift < 0} {
-  set mirror_shift [expr {$mirror_shift + 0.048}]
+set mirror_shift [expr {fmod(0.216 - $pipe_width, $x_grid)}]
+if {$mirror_shift > 0} {
+  set mirror_shift [expr {$mirror_shift - $x_grid}]
 }
 
 set x_w2 0.0
