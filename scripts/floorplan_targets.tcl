@@ -164,6 +164,174 @@ if {$design eq "oam_pipe"} {
     }
   }
 
+  # partition copies on the top's grid
+  # Every copy must put its pin centres on the top's tracks of the pin's layer and its cell
+  # rows on the top's site grid, with the same rail order. A mirrored copy maps a local x to
+  # its origin's x minus x, so its site grid follows from the right edge of the copy.
+  set top_rows [$block getRows]
+  if {![llength $top_rows]} {
+    fault "the top has no rows"
+  } else {
+    set top_site [[lindex $top_rows 0] getSite]
+    set site_width [$top_site getWidth]
+    set row_height [$top_site getHeight]
+    lassign [[lindex $top_rows 0] getOrigin] x_ref y_ref
+    set flip_ref [expr {[[lindex $top_rows 0] getOrient] in {MX R180}}]
+    foreach row $top_rows {
+      lassign [$row getOrigin] x y
+      set flip [expr {[$row getOrient] in {MX R180}}]
+      if {[$row getSite] ne $top_site || ($x - $x_ref) % $site_width || ($y - $y_ref) % $row_height
+          || $flip != ($flip_ref ^ (($y - $y_ref) / $row_height) % 2)} {
+        fault "top row [$row getName] at ([um $x], [um $y]) [$row getOrient] is off the grid of the other rows"
+        break
+      }
+    }
+  }
+
+  set partition_rows {}
+  set partition_def [open $::env(CHECK_PARTITION_DEF)]
+  while {[gets $partition_def line] >= 0} {
+    if {[regexp {^\s*COMPONENTS\s} $line]} {
+      break
+    }
+    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units] && $units != int($dbu)} {
+      fault "$::env(CHECK_PARTITION_DEF) has $units units a micron, the top $dbu"
+    }
+    if {[regexp {^\s*ROW\s} $line]} {
+      if {[regexp {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(N|S|FN|FS)\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;} \
+          $line -> site_name x y orient count step]} {
+        lappend partition_rows [list $site_name $x $y [expr {$orient in {S FS}}] $count $step]
+      } else {
+        fault "row line not read: [string trim $line]"
+      }
+    }
+  }
+  close $partition_def
+  if {![llength $partition_rows]} {
+    fault "no rows in $::env(CHECK_PARTITION_DEF)"
+  }
+
+  # track patterns by layer, along the direction that the layer routes
+  proc track_offset {layer doubled} {
+    if {![dict exists $::track_patterns $layer]} {
+      set grid [[ord::get_db_block] findTrackGrid $layer]
+      set patterns {}
+      if {$grid ne "NULL"} {
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set count [expr {$vertical ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY]}]
+        for {set i 0} {$i < $count} {incr i} {
+          lappend patterns [expr {$vertical ? [$grid getGridPatternX $i] : [$grid getGridPatternY $i]}]
+        }
+      }
+      dict set ::track_patterns $layer $patterns
+    }
+    set best ""
+    foreach pattern [dict get $::track_patterns $layer] {
+      lassign $pattern origin count step
+      set index [expr {max(0, min($count - 1, round(($doubled / 2.0 - $origin) / $step)))}]
+      set offset [expr {($doubled - 2 * ($origin + $index * $step)) / 2.0}]
+      if {$best eq "" || abs($offset) < abs($best)} {
+        set best $offset
+      }
+    }
+    return $best
+  }
+  set track_patterns {}
+
+  foreach name {u_pipe_w2 u_pipe_w1 u_pipe_e1 u_pipe_e2} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+      fault "$name is $orient, so its grid is not checked"
+      continue
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    set sign [expr {$orient eq "MY" ? -1 : 1}]
+    set box [$inst getBBox]
+
+    # pins
+    set offsets {}
+    set pins 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {[$layer getType] ne "ROUTING"} {
+            continue
+          }
+          incr pins
+          if {[$layer getDirection] eq "VERTICAL"} {
+            set doubled [expr {2 * $origin_x + $sign * ([$shape xMin] + [$shape xMax])}]
+          } else {
+            set doubled [expr {2 * $origin_y + [$shape yMin] + [$shape yMax]}]
+          }
+          set offset [track_offset $layer $doubled]
+          set layer_name [$layer getName]
+          if {$offset eq ""} {
+            dict set offsets $layer_name none {}
+          } elseif {![dict exists $offsets $layer_name $offset]} {
+            dict set offsets $layer_name $offset "[$mterm getName] at [um [expr {$doubled / 2.0}]]"
+          }
+        }
+      }
+    }
+    if {!$pins} {
+      fault "$name: its master has no signal pins, so no track is checked"
+    }
+    set pin_report {}
+    foreach layer_name [lsort [dict keys $offsets]] {
+      set found [dict get $offsets $layer_name]
+      if {[dict exists $found none]} {
+        fault "$name: the top has no $layer_name tracks for its pins"
+        continue
+      }
+      lappend pin_report "$layer_name [join [lmap offset [lsort -real [dict keys $found]] {um $offset}] /]"
+      foreach offset [dict keys $found] {
+        if {$offset != 0} {
+          fault "$name: pin centres [um $offset] um off the top's $layer_name tracks, first [dict get $found $offset]"
+        }
+      }
+    }
+
+    # rows
+    set site_offsets {}
+    set row_offsets {}
+    foreach row [expr {[llength $top_rows] ? $partition_rows : {}}] {
+      lassign $row site_name x y flip count step
+      if {$site_name ne [$top_site getName] || $step != $site_width} {
+        fault "$name: partition row at ([um $x], [um $y]) has site $site_name step $step, the top [$top_site getName] [um $site_width]"
+        break
+      }
+      set top_x [expr {$origin_x + $sign * $x}]
+      set top_y [expr {$origin_y + $y}]
+      set site_offset [expr {($top_x - $x_ref) % $site_width}]
+      set row_offset [expr {($top_y - $y_ref) % $row_height}]
+      dict set site_offsets $site_offset 1
+      dict set row_offsets $row_offset 1
+      if {$row_offset == 0 && $flip != ($flip_ref ^ (($top_y - $y_ref) / $row_height) % 2)} {
+        fault "$name: partition row at local y [um $y] lands on a top row of the other rail order"
+        break
+      }
+    }
+    set site_offsets [lsort -integer [dict keys $site_offsets]]
+    set row_offsets [lsort -integer [dict keys $row_offsets]]
+    if {$site_offsets ne "" && $site_offsets ne "0"} {
+      fault "$name: cell sites [join [lmap offset $site_offsets {um $offset}] /] um off the top's site grid of [um $site_width] um"
+    }
+    if {$row_offsets ne "" && $row_offsets ne "0"} {
+      fault "$name: cell rows [join [lmap offset $row_offsets {um $offset}] /] um off the top's row grid of [um $row_height] um"
+    }
+    puts "check grid $name: $orient at ([um [$box xMin]], [um [$box yMin]]), $pins pin shapes, track offsets\
+      [join $pin_report {, }] um, site offset [join [lmap offset $site_offsets {um $offset}] /] um,\
+      row offset [join [lmap offset $row_offsets {um $offset}] /] um"
+  }
+
   # pin sides
   proc span {name} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
