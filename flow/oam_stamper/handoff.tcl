@@ -19,7 +19,9 @@ close $source
 # The model relates each check and arc to a clock port, and the PLL's Liberty has no arc
 # from ref_clk to clk_out, so a core clock rooted at the PLL output leaves the packet ports
 # without arcs. For the model the core clock is derived from ref_clk, with the PLL's output
-# edge aligned to ref_clk at the block's pin.
+# edge aligned to ref_clk at the block's pin. core_clk_out, a generated clock on an output,
+# clocks no register, so no arc relates to it either, and the interface constraints carry
+# that relation.
 set root [lsearch -all -glob $lines {create_clock -name core_clk *}]
 if {[llength $root] != 1} {
     error "$::env(TOP_SDC): expected one create_clock of core_clk, found [llength $root]"
@@ -46,17 +48,10 @@ read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name oam_stamper_$corner -cell_name oam_stamper $::env(VIEW_LIB)
 
-# abstract, netlist and constraints, once
+# abstract and netlist, once
 if {$corner eq "SS"} {
     # integration routes around the block, so the inside is closed and a 1 um edge band keeps its real shapes to space to
     write_abstract_lef -bloat_factor 0 -edge_detail 1 $::env(VIEW_LEF)
     write_verilog -include_pwr_gnd -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} \
         $::env(VIEW_NETLIST)
-    foreach {from to} [list $::env(TOP_SDC) $::env(VIEW_FUNC_SDC) $::env(TOP_SHIFT_SDC) $::env(VIEW_SHIFT_SDC)] {
-        set source [open $from]
-        set copy [open $to w]
-        puts -nonewline $copy [read $source]
-        close $source
-        close $copy
-    }
 }
