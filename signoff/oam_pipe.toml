@@ -1,4 +1,4 @@
-include = "signoff/oam_pipe.limits.toml"
+include = ["signoff/oam_pipe.limits.toml", "signoff/oam_pipe.faults.toml"]
 design = "designs/oam_pipe.json"
 
 [files]

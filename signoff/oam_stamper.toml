@@ -1,4 +1,4 @@
-include = ["signoff/oam_stamper.limits.toml", "signoff/oam_stamper.power.toml"]
+include = ["signoff/oam_stamper.limits.toml", "signoff/oam_stamper.power.toml", "signoff/oam_stamper.faults.toml"]
 design = "design.json"
 patience = 3
 
