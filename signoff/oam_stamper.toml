@@ -83,15 +83,6 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 # clock-domain crossings: core_clk, reg_clk and the PLL's reference are unrelated
 
-# The chains are stitched by placement, so whichever register ends a spine chain meets
-# scan_out, which is timed against core_clk.
-[[crossing]]
-scheme = "other"
-from = ["u_*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "last flop of a spine scan chain; scan_out has no receiver outside shift"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "u_pll.lock", "u_clock_reset.bus_rst_n"]
