@@ -1,3 +1,11 @@
+// The testbench loads one word into every counter memory through this package, to reach
+// counts that traffic alone would take 2^17 updates or more to reach.
+package fakeram_256x128_preload;
+  int unsigned requests = 0;
+  bit [7:0] address;
+  bit [127:0] word;
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -8,9 +16,14 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  int unsigned preloads_taken = 0;
 
   // a write replaces the word, and rd_out keeps its last value while ce_in is low
   always @(posedge clk) begin
+    if (preloads_taken != fakeram_256x128_preload::requests) begin
+      mem[fakeram_256x128_preload::address] <= fakeram_256x128_preload::word;
+      preloads_taken <= fakeram_256x128_preload::requests;
+    end
     if (ce_in !== 1'b0) begin
       // an unknown enable or address spoils every word
       if (ce_in !== 1'b1 || (^{we_in, addr_in}) === 1'bx) begin

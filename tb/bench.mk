@@ -3,15 +3,20 @@ BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_RUNS := workload formats histogram framing time core_reset reg_reset both_resets crossing_resets pll scan_clock
 BENCH_SOURCES := $(sort $(wildcard rtl/*.sv)) sim/fakeram_256x128.sv sim/fakeram7_256x34.sv views/oam_pll_model.sv \
-	tb/oam_ref_pkg.sv tb/oam_traffic_pkg.sv tb/oam_stamper_tb.sv
+	tb/oam_ref_pkg.sv tb/oam_traffic_pkg.sv tb/oam_stamper_tb.sv tb/oam_pipe_checks.sv
 VERILATOR ?= verilator
 
 # the sign-off command appends the first clock's period to every run
 BENCH_PERIOD := +period_ns=6.4
 
+# Every register and memory starts from random contents, so that the power-on reset, with
+# both reset ports held together for the minimum length, starts from a random state.
+BENCH_SEED ?= 1
+BENCH_START := +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
+
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 		--top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 		$(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
@@ -22,7 +27,7 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 		start=$$(date +%s%N); \
-		$(BENCH_DIR)/obj/$(BENCH_TOP) +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+		$(BENCH_DIR)/obj/$(BENCH_TOP) $(BENCH_START) +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 		status=$$?; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		total=$$(( total + milliseconds )); \

@@ -6,6 +6,7 @@ package oam_ref_pkg;
   localparam longint NS_PER_SEC = 64'd1000000000;
   localparam bit [31:0] INC_FRAC_RESET = 32'hEA0EA0EA;
   localparam bit [23:0] MATCH_RESET = 24'h010000;
+  localparam longint unsigned COUNTER_MAX = 64'hFFFF_FFFF;
   localparam bit [31:0] PLL_CTRL_RESET = 32'h00000001;
 
   // pipe register addresses
@@ -426,7 +427,8 @@ package oam_ref_pkg;
       end
       memory = bin / 4;
       if (clear_state == 2) begin
-        maybe[set * 16 + bin]++;
+        if (expected(set, bin) + possible(set, bin) < COUNTER_MAX)
+          maybe[set * 16 + bin] = possible(set, bin) + 1;
         loose_drop++;
         return;
       end
@@ -435,7 +437,13 @@ package oam_ref_pkg;
         return;
       end
       last_performed[memory] = cycle;
-      count[set * 16 + bin]++;
+      if (expected(set, bin) < COUNTER_MAX)
+        count[set * 16 + bin] = expected(set, bin) + 1;
+    endfunction
+
+    // a counter word written into the memory model, bypassing the pipe
+    function void preload(int set, int bin, bit [31:0] value);
+      count[set * 16 + bin] = value;
     endfunction
 
     function void settle();
@@ -485,6 +493,7 @@ package oam_ref_pkg;
     bit gap;
     bit waiting_eop_next;
     bit ignore_inputs;
+    longint take_from;
     longint clear_from;
     longint clear_to;
     longint clear_loose_to;
@@ -505,7 +514,8 @@ package oam_ref_pkg;
       reset(0);
     endfunction
 
-    function void reset(longint cycle);
+    // first_taken is the first cycle whose input beat the pipe can take after its reset
+    function void reset(longint first_taken);
       ctrl = 3'b011;
       node_id = 0;
       node_wide_hi = 0;
@@ -524,6 +534,7 @@ package oam_ref_pkg;
       clear_to = -1;
       clear_loose_to = -1;
       ignore_inputs = 0;
+      take_from = first_taken;
     endfunction
 
     function void count(int address, longint cycle);
@@ -628,7 +639,7 @@ package oam_ref_pkg;
 
     // in_* of one core cycle, as the bench drives it
     function void accept(longint cycle, beat_t in, packet p);
-      if (ignore_inputs)
+      if (ignore_inputs || cycle < take_from)
         return;
       if (waiting_eop_next) begin
         waiting_eop_next = 0;
@@ -813,6 +824,30 @@ package oam_ref_pkg;
       if (sop_cycle <= clear_loose_to)
         return 2;
       return 0;
+    endfunction
+
+    // The pipe's traffic stops after last_output. Final expectations up to it stay, and the
+    // last slot that can still be compared is returned.
+    function longint stop(longint now, longint last_output);
+      longint limit;
+      longint slots[$];
+      limit = horizon(now) - 1;
+      if (last_output < limit)
+        limit = last_output;
+      foreach (expected[slot])
+        if (slot > limit)
+          slots.push_back(slot);
+        else
+          expected[slot].probe = -1;
+      foreach (slots[i])
+        expected.delete(slots[i]);
+      probe_packet.delete();
+      probe_result.delete();
+      probes_open = 0;
+      ignore_inputs = 1;
+      open = 0;
+      waiting_eop_next = 0;
+      return limit;
     endfunction
 
     // output slots before this cycle have their final expectation

@@ -4,6 +4,14 @@ module oam_stamper_tb;
 
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // minimum length of each reset, 16 reg_clk cycles, which is also 70 core cycles
+  localparam realtime RESET_MIN_NS = 64.0;
+
+  // core_clk edges counted from a reset event
+  localparam int PIPE_ENTRY_EDGE = 4;
+  localparam int PIPE_RELEASE_EDGE = 13;
+  localparam int SPINE_RELEASE_EDGE = 12;
+
   // clocks
   logic ref_clk = 0;
   logic reg_clk = 0;
@@ -121,7 +129,11 @@ module oam_stamper_tb;
   traffic_source tx;
   pipe_model model[4];
   longint check_from[4] = '{NEVER, NEVER, NEVER, NEVER};
+  longint down_until[4] = '{-1, -1, -1, -1};
+  longint down_edge = NEVER;
+  int entry_beats[4] = '{0, 0, 0, 0};
   longint quiet_from = NEVER;
+  longint edges = 0;
   bit settled = 0;
   bit clock_stopped = 1;
   int resume_margin = 70;
@@ -154,6 +166,7 @@ module oam_stamper_tb;
   bit reg_abort = 0;
   bit reg_checking = 0;
   longint access_req_cycle = 0;
+  longint access_first_edge = 0;
   longint access_ack_cycle = 0;
   realtime access_ack_time = 0;
   realtime lock_not_before = 0;
@@ -181,6 +194,10 @@ module oam_stamper_tb;
     $error("%s (cycle %0d, %0t)", message, cycle, $time);
   endfunction
 
+  // edges counts at the edge itself, so that a reset event knows which edge comes next
+  always @(posedge core_clk_out)
+    edges = edges + 1;
+
   // packet pins, sampled and driven once per core cycle
   always @(posedge core_clk_out) begin
     #(0.1ns);
@@ -189,8 +206,9 @@ module oam_stamper_tb;
     if (clock_stopped) begin
       clock_stopped = 0;
       $display("core clock running from cycle %0d at %0t", cycle, $time);
-      core_up(resume_margin);
-      quiet_from = cycle + 6;
+      // the restarted clock moves the pipes' old state for three edges
+      core_up(resume_margin, cycle - 1);
+      quiet_from = cycle + PIPE_ENTRY_EDGE - 1;
     end
     for (int p = 0; p < 4; p++)
       sample(p);
@@ -219,7 +237,7 @@ module oam_stamper_tb;
                                         s.beat.meta != 0))
       fail($sformatf("pipe %0d: outputs not zero while out_valid is low: sop %0d eop %0d err %0d empty %0d meta %h data %h", p,
                      s.beat.sop, s.beat.eop, s.beat.err, s.beat.empty, s.beat.meta, s.beat.data));
-    if (cycle >= check_from[p])
+    if (cycle >= check_from[p] || cycle <= down_until[p])
       observed[p].push_back(s);
     else if (cycle >= quiet_from && s.beat.valid)
       fail($sformatf("pipe %0d: out_valid high while the pipe should be in reset", p));
@@ -253,7 +271,7 @@ module oam_stamper_tb;
 
   function automatic void compare_ready(int p);
     longint limit;
-    limit = model[p].horizon(cycle);
+    limit = model[p].ignore_inputs ? down_until[p] + 1 : model[p].horizon(cycle);
     while (observed[p].size() != 0 && observed[p][0].cycle < limit) begin
       compare(p, observed[p][0]);
       void'(observed[p].pop_front());
@@ -307,6 +325,8 @@ module oam_stamper_tb;
           end
       fail(detail);
     end
+    if (s.beat.valid && field == "" && s.cycle > down_edge && s.cycle <= down_until[p])
+      entry_beats[p]++;
     if (e.probe >= 0)
       if (!model[p].resolve_probe(e.probe, s.beat.data))
         fail($sformatf("pipe %0d output cycle %0d: record time fields agree with no cycle of the time of day", p, s.cycle));
@@ -328,17 +348,19 @@ module oam_stamper_tb;
   endfunction
 
   // core domain down and up
-  // the pipes take the reset at the third core edge, and a synchronizer may add one
+  // Called in the cycle of the event. A stopped clock moves nothing more, and otherwise the
+  // pipes move their traffic for three more cycles and are quiet from the fourth edge.
   function automatic void core_down();
+    longint last_output;
     core_ok = 0;
-    quiet_from = clock_stopped ? NEVER : cycle + 6;
+    down_edge = edges;
+    last_output = clock_stopped ? cycle : edges + PIPE_ENTRY_EDGE - 1;
+    quiet_from = clock_stopped ? NEVER : edges + PIPE_ENTRY_EDGE;
     for (int p = 0; p < 4; p++) begin
-      model[p].ignore_inputs = 1;
-      model[p].expected.delete();
-      model[p].probe_packet.delete();
-      model[p].probe_result.delete();
-      model[p].probes_open = 0;
-      observed[p].delete();
+      down_until[p] = model[p].stop(cycle, last_output);
+      while (observed[p].size() != 0 && observed[p][$].cycle > down_until[p])
+        void'(observed[p].pop_back());
+      entry_beats[p] = 0;
       check_from[p] = NEVER;
       sop_cycle_of[p].delete();
       steal_budget[p] = 0;
@@ -351,10 +373,11 @@ module oam_stamper_tb;
     adj_ns_model = 0;
   endfunction
 
-  function automatic void core_up(int margin);
+  // release_edge is the last core edge before the release event
+  function automatic void core_up(int margin, longint release_edge);
     quiet_from = NEVER;
     for (int p = 0; p < 4; p++) begin
-      model[p].reset(cycle);
+      model[p].reset(release_edge + PIPE_RELEASE_EDGE);
       check_from[p] = cycle + margin;
       table_written[p].delete();
     end
@@ -363,6 +386,12 @@ module oam_stamper_tb;
 
   // register port
   wire reg_side_clk = scan_mode ? scan_clk : reg_clk;
+  longint reg_edges = 0;
+  longint release_edge = 0;
+  longint release_reg_edge = 0;
+
+  always @(posedge reg_side_clk)
+    reg_edges = reg_edges + 1;
 
   task automatic reg_edge();
     @(posedge reg_side_clk);
@@ -441,6 +470,8 @@ module oam_stamper_tb;
         while (!acked && !reg_abort && waited < 4000) begin
           reg_edge();
           waited++;
+          if (waited == 1)
+            access_first_edge = reg_edges;
           if (reg_ack === 1'b1 && !reg_abort) begin
             acked = 1;
             rdata = reg_rdata;
@@ -456,6 +487,13 @@ module oam_stamper_tb;
       reg_results[reg_done + 1] = rdata;
       reg_acks[reg_done + 1] = acked;
       reg_done++;
+      // A held request asks for another access, so it stays up only if the caller has queued
+      // the next one at once.
+      if (reg_req) begin
+        #(0.05ns);
+        if (reg_issued == reg_done)
+          reg_req = 0;
+      end
     end
   end
 
@@ -544,6 +582,13 @@ module oam_stamper_tb;
   endtask
 
   // waiting
+  realtime reset_fell = 0;
+
+  task automatic hold_reset();
+    if (reset_fell + RESET_MIN_NS * 1ns > $realtime)
+      #(reset_fell + RESET_MIN_NS * 1ns - $realtime);
+  endtask
+
   task automatic core_cycles(int n);
     repeat (n) @(posedge core_clk_out);
   endtask
@@ -1274,9 +1319,75 @@ module oam_stamper_tb;
     drain();
   endtask
 
+  // Every counter memory of every pipe is loaded with one word whose lanes sit just below the
+  // carries into bits 17, 18 and 31 and below saturation, which traffic alone would take
+  // 2^17 updates or more to reach.
+  localparam int PRELOAD_SET = 200;
+
+  function automatic bit [23:0] preload_spi(int p);
+    return {8'hD7, 8'(p), 8'h3C};
+  endfunction
+
+  task automatic counter_carries();
+    bit [31:0] lanes[4];
+    bit [127:0] word;
+    lanes = '{32'h0003_FFFE, 32'h0001_FFFF, 32'hFFFF_FFFE, 32'h7FFF_FFFF};
+    for (int p = 0; p < 4; p++)
+      load_entry(p, 0, preload_spi(p), PRELOAD_SET);
+    drain();
+    for (int lane = 0; lane < 4; lane++)
+      word[32 * lane +: 32] = lanes[lane];
+    fakeram_256x128_preload::address = PRELOAD_SET;
+    fakeram_256x128_preload::word = word;
+    fakeram_256x128_preload::requests++;
+    core_cycles(2);
+    for (int p = 0; p < 4; p++)
+      for (int bin = 0; bin < 16; bin++) begin
+        model[p].hist.preload(PRELOAD_SET, bin, lanes[bin % 4]);
+        check_read(pipe_address(p, REG_HIST + 16 * PRELOAD_SET + bin), lanes[bin % 4],
+                   $sformatf("pipe %0d loaded counter of bin %0d", p, bin), bin % 2);
+      end
+    for (int n = 0; n < 3; n++)
+      for (int p = 0; p < 4; p++)
+        for (int bin = 0; bin < 16; bin++)
+          tx.send(p, tx.short_traced(p, 8, 0, preload_spi(p), tx.delay_in_bin(bin)), 1);
+    drain();
+    for (int p = 0; p < 4; p++)
+      for (int bin = 0; bin < 16; bin++)
+        check_read(pipe_address(p, REG_HIST + 16 * PRELOAD_SET + bin), 32'(model[p].hist.expected(PRELOAD_SET, bin)),
+                   $sformatf("pipe %0d counter of bin %0d counted across its carry", p, bin), bin % 2);
+  endtask
+
+  // Updates of one word every other cycle take it from the forwarding register, which frees
+  // the read slot between them, so a read in that memory drops no update.
+  task automatic forwarded_slots();
+    bit [31:0] drops[4];
+    longint stream_end;
+    for (int p = 0; p < 4; p++)
+      reg_read(pipe_address(p, REG_HIST_DROP), drops[p]);
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 160; n++)
+        tx.send(p, tx.short_traced(p, 8, 0, preload_spi(p), tx.delay_in_bin(5)), 1);
+    stream_end = cycle + 2 * 160;
+    core_cycles(20);
+    for (int p = 0; p < 4; p++)
+      check_read(pipe_address(p, REG_HIST + 16 * PRELOAD_SET + 4), 32'(model[p].hist.expected(PRELOAD_SET, 4)),
+                 $sformatf("pipe %0d counter read beside forwarded updates", p));
+    if (access_ack_cycle > stream_end)
+      fail("the counter reads ended after the stream of updates");
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      check_read(pipe_address(p, REG_HIST_DROP), drops[p], $sformatf("pipe %0d HIST_DROP after reads beside forwarded updates", p));
+      check_read(pipe_address(p, REG_HIST + 16 * PRELOAD_SET + 5), 32'(model[p].hist.expected(PRELOAD_SET, 5)),
+                 $sformatf("pipe %0d counter of forwarded updates", p));
+    end
+  endtask
+
   task automatic test_histogram();
     configure_pipes();
     anchor_time();
+    counter_carries();
+    forwarded_slots();
 
     // every bin, and counts past two in one bin
     for (int p = 0; p < 4; p++)
@@ -1399,12 +1510,13 @@ module oam_stamper_tb;
       read_in_traffic(3 - n % 2, REG_HIST + 16 * (16 * (3 - n % 2) + n % 3) + 6);
     drain();
 
-    // reads of other words in a counter memory that updates keep busy
+    // reads of other words in a counter memory that updates keep busy, in the lanes that the
+    // updates count, so that a read answered from the memory's last word shows
     for (int p = 0; p < 4; p++)
       for (int n = 0; n < 200; n++)
         tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, n % 3), 64 + $urandom_range(191)), 1);
     for (int n = 0; n < 8; n++)
-      read_in_traffic(n % 4, REG_HIST + 16 * (16 * (n % 4) + 3 + n / 4) + 4 + $urandom_range(3));
+      read_in_traffic(n % 4, REG_HIST + 16 * (16 * (n % 4) + 3 + n / 4) + 6 + $urandom_range(1));
   endtask
 
   task automatic test_framing();
@@ -1572,7 +1684,6 @@ module oam_stamper_tb;
   task automatic test_core_reset();
     bit [31:0] value;
     bit acked;
-    bit refused;
     configure_pipes();
     anchor_time();
     for (int p = 0; p < 4; p++)
@@ -1585,20 +1696,22 @@ module oam_stamper_tb;
     core_down();
     tx.clear_plans();
     tail_mode = '{1, 1, 1, 1};
-    repeat (8)
-      reg_edge();
-    rejected_access(2, REG_NODE_ID, "pipe access during core reset");
-    status_check(32'h103, "status during core reset");
-    repeat (16 - 8 - 2)
-      @(posedge reg_clk);
-    @(posedge reg_clk);
-    #(0.2ns);
+    fork
+      #(RESET_MIN_NS * 1ns);
+      begin
+        repeat (2)
+          reg_edge();
+        rejected_access(2, REG_NODE_ID, "pipe access during core reset");
+        status_check(32'h103, "status during core reset");
+      end
+    join
     core_rst_n = 1;
-    core_up(0);
+    core_up(0, edges);
+
+    // STATUS.core_reset still reads 1 at the first reg_clk edge, so the access is refused
     reg_access(0, pipe_address(1, REG_MATCH), 0, value, acked, 0, 1);
-    refused = value === 0;
-    if (!(value === MATCH_RESET || refused))
-      fail($sformatf("first access after core reset read %h", value));
+    if (!acked || value !== 0)
+      fail($sformatf("first access after core reset: acknowledged %0d, data %h, expected a refusal", acked, value));
     reg_read({3'd0, 13'(REG_STATUS)}, value);
     if (value[8] !== 1'b1)
       fail("REJECTED cleared");
@@ -1613,32 +1726,164 @@ module oam_stamper_tb;
     anchor_time();
     for (int p = 0; p < 4; p++)
       tx.random_mix(p, 15);
+    drain();
 
-    // outputs quiet from the third core_clk edge, then STATUS.core_reset in the cycles after the release
-    for (int p = 0; p < 4; p++)
-      tx.random_mix(p, 30);
-    core_cycles(100 + $urandom_range(100));
-    @(posedge core_clk_out);
-    #(0.3ns);
-    core_rst_n = 0;
-    core_down();
-    quiet_from = cycle + 3;
-    tx.clear_plans();
-    repeat (16)
-      @(posedge reg_clk);
-    #(0.2ns);
-    core_rst_n = 1;
-    core_up(0);
-    reg_access(0, {3'd0, 13'(REG_STATUS)}, 0, value, acked, 0, 1);
-    if (!acked || value !== {23'h0, rejected_model, 8'h03})
-      fail($sformatf("STATUS sampled at the first reg_clk edge after a core reset: acknowledged %0d, data %h", acked,
-                     value));
-    status_check({23'h0, rejected_model, 8'h01}, "status from the third reg_clk edge after a core reset");
-    wait_core_ready();
+    for (int round = 0; round < 6; round++)
+      reset_round(round);
     configure_pipes();
     anchor_time();
     for (int p = 0; p < 4; p++)
       tx.random_mix(p, 10);
+  endtask
+
+  task automatic wait_inputs_sent();
+    bit busy;
+    do begin
+      @(posedge core_clk_out);
+      #(0.2ns);
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (tx.plan[p].size() != 0)
+          busy = 1;
+    end while (busy);
+  endtask
+
+  // Input beats from the cycle after the release. The pipes drop a packet captured at the
+  // thirteenth edge and take one captured at the fifteenth. The fourteenth may go either way,
+  // so it carries no sop.
+  function automatic void release_plan(int p);
+    if (p % 2 == 0) begin
+      for (int n = 0; n < 11; n++)
+        if (n == 5)
+          tx.send(p, tx.untraced(p, 40 + $urandom_range(24)), 0);
+        else
+          tx.stray(p, n == 8);
+      tx.send(p, tx.untraced(p, 40 + $urandom_range(24)), 1);
+    end else begin
+      tx.idle(p, 10);
+      tx.send(p, tx.untraced(p, 140 + $urandom_range(40)), 0);
+    end
+    tx.send(p, tx.untraced(p, 40 + $urandom_range(24)), 0);
+    tx.send(p, tx.untraced(p, 60 + $urandom_range(200)), 0);
+    tx.send(p, tx.untraced(p, 40 + $urandom_range(24)), 1);
+  endfunction
+
+  // core reset at the minimum length from back-to-back traffic, then writes in the first cycle
+  // after the spine's or the pipes' release (rounds 0 to 3) and STATUS reads (rounds 4 and 5)
+  task automatic reset_round(int round);
+    bit [31:0] value;
+    bit [31:0] written;
+    bit acked;
+    bit pipe_target;
+    longint rise_edge;
+    realtime issued;
+    realtime answer_ns;
+    int padding;
+    int pipe;
+    bit [15:0] address;
+    bit [31:0] status;
+    bit refused;
+    longint taken;
+    string what;
+
+    padding = $urandom_range(34);
+    for (int p = 0; p < 4; p++)
+      while (tx.plan[p].size() < 30 + padding)
+        tx.send(p, tx.untraced(p, 60 + $urandom_range(120)), 0);
+    wait_inputs_sent();
+    repeat ($urandom_range(4))
+      @(posedge core_clk_out);
+    @(posedge core_clk_out);
+    #(0.3ns);
+    core_rst_n = 0;
+    core_down();
+    #(RESET_MIN_NS * 1ns);
+    for (int p = 0; p < 4; p++)
+      if (entry_beats[p] != PIPE_ENTRY_EDGE - 1)
+        fail($sformatf("pipe %0d: %0d matching beats in the %0d output cycles after core_rst_n fell, expected one in each", p,
+                       entry_beats[p], PIPE_ENTRY_EDGE - 1));
+
+    rise_edge = edges;
+    for (int p = 0; p < 4; p++)
+      release_plan(p);
+    core_rst_n = 1;
+    core_up(0, rise_edge);
+
+    // reg_clk edges up to the pipes' release
+    release_edge = rise_edge + PIPE_RELEASE_EDGE;
+    fork
+      begin
+        wait (edges >= release_edge);
+        release_reg_edge = reg_edges;
+      end
+    join_none
+
+    // STATUS.core_reset clears at the second reg_clk edge after the pipes' release, so an access
+    // taken at the first is refused, one taken at the second may go either way and one taken
+    // later is performed
+    pipe = round % 4;
+    if (round < 4) begin
+      pipe_target = round % 2 == 0;
+      wait (edges >= rise_edge + (round < 2 ? SPINE_RELEASE_EDGE : PIPE_RELEASE_EDGE));
+      #(0.3ns);
+      if (pipe_target) begin
+        address = pipe_address(pipe, REG_NODE_ID);
+        written = 24'($urandom_range(24'hFFFFFF, 1));
+      end else begin
+        address = {3'd0, 13'(REG_SET_NS)};
+        written = $urandom_range(999_999_999, 1);
+      end
+      issued = $realtime;
+      reg_access(1, address, written, value, acked, 1, 1);
+      answer_ns = access_ack_time - issued;
+      taken = access_first_edge - release_reg_edge;
+      what = $sformatf("%s written in the first cycle after the %s release (taken at reg_clk edge %0d after the pipes' release)",
+                       pipe_target ? "NODE_ID" : "SET_NS", round < 2 ? "spine's" : "pipes'", taken);
+      reg_read({3'd0, 13'(REG_STATUS)}, status);
+      refused = status[8];
+      if (refused)
+        $display("%s: refused", what);
+      else
+        $display("%s: performed", what);
+      if (!acked || value !== 0)
+        fail($sformatf("%s: acknowledged %0d with data %h", what, acked, value));
+      else if (refused && answer_ns > 12.5ns)
+        fail($sformatf("%s: refused after %0.1f ns, not at once", what, answer_ns));
+      else if (taken <= 1 && !refused)
+        fail($sformatf("%s: performed while STATUS.core_reset still read 1", what));
+      else if (taken >= 3 && refused)
+        fail($sformatf("%s: refused after STATUS.core_reset had cleared", what));
+      if ((status & ~32'h100) !== 32'h001)
+        fail($sformatf("STATUS %h after the %s", status, what));
+      rejected_model = refused;
+      check_read(address, refused ? 32'h0 : written, what);
+      if (pipe_target) begin
+        pipe_write(pipe, REG_NODE_ID, written);
+        pipe_check(pipe, REG_NODE_ID);
+      end else begin
+        spine_write(REG_SET_NS, written);
+        spine_check(REG_SET_NS);
+      end
+    end else begin
+      wait (edges >= rise_edge + PIPE_RELEASE_EDGE);
+      #(0.3ns);
+      if (round == 5)
+        repeat (2)
+          reg_edge();
+      reg_access(0, {3'd0, 13'(REG_STATUS)}, 0, value, acked, 0, 1);
+      taken = access_first_edge - release_reg_edge;
+      if (!acked || (value & ~32'h002) !== {23'h0, rejected_model, 8'h01} || (taken <= 1 && value[1] !== 1'b1) ||
+          (taken >= 3 && value[1] !== 1'b0))
+        fail($sformatf("STATUS taken at reg_clk edge %0d after the pipes' release: acknowledged %0d, data %h", taken, acked,
+                       value));
+    end
+
+    if (rejected_model) begin
+      spine_write(REG_STATUS, 32'h100);
+      rejected_model = 0;
+    end
+    wait_core_ready();
+    drain();
   endtask
 
   // register reset alone, in mid-traffic and in mid-access, with the core domain untouched
@@ -1666,15 +1911,14 @@ module oam_stamper_tb;
           @(posedge reg_clk);
         #($urandom_range(3900) * 1ps);
         reg_rst_n = 0;
+        reset_fell = $realtime;
         reg_abort = 1;
         cycle_at_reset = cycle;
         pll_ctrl_model = PLL_CTRL_RESET;
         rejected_model = 0;
       end
     join
-    repeat (16)
-      @(posedge reg_clk);
-    #(0.2ns);
+    hold_reset();
     if (cycle - cycle_at_reset < 60)
       fail($sformatf("core clock stopped during a register reset: %0d core cycles", cycle - cycle_at_reset));
     reg_rst_n = 1;
@@ -1712,13 +1956,12 @@ module oam_stamper_tb;
         wait (reg_req === 1'b1);
         #(fall_after);
         reg_rst_n = 0;
+        reset_fell = $realtime;
         reg_abort = 1;
         pll_ctrl_model = PLL_CTRL_RESET;
       end
     join
-    repeat (16)
-      @(posedge reg_clk);
-    #(0.2ns);
+    hold_reset();
     reg_rst_n = 1;
     reg_abort = 0;
     // the request is raised 0.2 ns after a reg_clk edge, so edge e+1 follows it by 7.8 ns
@@ -1740,7 +1983,6 @@ module oam_stamper_tb;
   task automatic test_both_resets();
     bit [31:0] value;
     bit acked;
-    bit refused;
     longint cycle_at_reset;
     configure_pipes();
     for (int p = 0; p < 4; p++) begin
@@ -1767,6 +2009,7 @@ module oam_stamper_tb;
         #($urandom_range(3900) * 1ps);
         reg_rst_n = 0;
         core_rst_n = 0;
+        reset_fell = $realtime;
         reg_abort = 1;
         cycle_at_reset = cycle;
         core_down();
@@ -1775,21 +2018,20 @@ module oam_stamper_tb;
         rejected_model = 0;
       end
     join
-    repeat (16)
-      @(posedge reg_clk);
-    #(0.2ns);
+    hold_reset();
     if (cycle - cycle_at_reset < 60)
       fail($sformatf("core clock stopped during both resets: %0d core cycles", cycle - cycle_at_reset));
     reg_rst_n = 1;
     core_rst_n = 1;
     reg_abort = 0;
-    core_up(0);
+    core_up(0, edges);
+
+    // served from the third reg_clk edge, while STATUS.core_reset still reads 1
     reg_access(0, pipe_address(0, REG_CTRL), 0, value, acked, 0, 1);
-    refused = value === 0;
-    if (!acked || !(value === 32'h3 || refused))
-      fail($sformatf("access in the first cycle after both resets: acknowledged %0d, data %h", acked, value));
-    rejected_model = refused;
-    status_check({23'h0, rejected_model, 8'h01}, "status after both resets");
+    if (!acked || value !== 0)
+      fail($sformatf("access in the first cycle after both resets: acknowledged %0d, data %h, expected a refusal", acked,
+                     value));
+    rejected_model = 1;
     spine_check(REG_PLL_CTRL);
     wait_core_ready();
     spine_write(REG_STATUS, 32'h100);
@@ -1832,6 +2074,7 @@ module oam_stamper_tb;
           @(posedge core_clk_out);
         #(0.3ns);
         cycle_at_reset = cycle;
+        reset_fell = $realtime;
         if (kind != 0) begin
           reg_rst_n = 0;
           reg_abort = 1;
@@ -1842,9 +2085,7 @@ module oam_stamper_tb;
           core_rst_n = 0;
           core_down();
         end
-        repeat (16)
-          @(posedge reg_clk);
-        #(0.2ns);
+        hold_reset();
         if (cycle - cycle_at_reset < 60)
           fail($sformatf("core clock stopped during reset kind %0d at offset %0d: %0d core cycles", kind, offset,
                          cycle - cycle_at_reset));
@@ -1852,7 +2093,7 @@ module oam_stamper_tb;
         core_rst_n = 1;
         reg_abort = 0;
         if (kind != 1)
-          core_up(0);
+          core_up(0, edges);
         if (kind == 0 && !in_flight_done)
           fail($sformatf("read in flight at core reset (offset %0d) still open when the reset ended", offset));
         reg_access(0, pipe_address(2, REG_MATCH), 0, first_value, first_acked, 0, 1);
@@ -1876,12 +2117,15 @@ module oam_stamper_tb;
         fail($sformatf("first read after reg reset (offset %0d): acknowledged %0d, data %h", offset, first_acked,
                        first_value));
     end else begin
-      first_refused = first_value === 0;
-      if (!first_acked || !(first_value === MATCH_RESET || first_refused))
-        fail($sformatf("first read after reset kind %0d (offset %0d) returned %h", kind, offset, first_value));
+      // STATUS.core_reset still reads 1 when the first access is sampled
+      first_refused = 1;
+      if (!first_acked || first_value !== 0)
+        fail($sformatf("first read after reset kind %0d (offset %0d): acknowledged %0d, data %h, expected a refusal", kind,
+                       offset, first_acked, first_value));
     end
+    // core_reset may still read 1 here after a core reset
     reg_read({3'd0, 13'(REG_STATUS)}, value);
-    if (value !== {23'h0, in_flight_refused || first_refused, 8'h01})
+    if ((value & ~32'h002) !== {23'h0, in_flight_refused || first_refused, 8'h01} || (kind == 1 && value[1] !== 1'b0))
       fail($sformatf("STATUS %h after reset kind %0d at offset %0d, accesses refused: %0d and %0d", value, kind, offset,
                      in_flight_refused, first_refused));
     rejected_model = value[8];
