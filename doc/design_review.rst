@@ -185,7 +185,7 @@ each reset case through the RTL edge by edge.
        reset for three edges. The 5.5 ns bound in No transfer into logic in reset is
        wrong, and so was the earlier 4.6 ns, which predates the eight-cycle hold.
      - medium
-     - Release ``STATUS.core_reset`` from ``bus_rst_n`` synchronized into ``reg_clk``,
+     - ``STATUS.core_reset`` is released from ``bus_rst_n`` synchronized into ``reg_clk``,
        with its assertion still taken at once from ``core_rst_n`` and the lock, so that
        core-target accesses are rejected until the core half and the pipes have left
        reset. The bound and the ``STATUS`` and Resets rows are restated from the
@@ -193,7 +193,7 @@ each reset case through the RTL edge by edge.
      - ``+test=core_reset`` and ``+test=both_resets`` (a pipe read and a ``TOD_CMD``
        write first sampled at the ``reg_clk`` edge where ``STATUS.core_reset`` clears,
        with the release just after a ``core_clk`` edge)
-     - open
+     - fixed
    * - R3-2
      - The PLL is stopped with beats in flight and enabled again. The pipes load their
        output registers at the first three edges of the restarted clock and enter reset
@@ -205,7 +205,7 @@ each reset case through the RTL edge by edge.
        edges of old state.
      - ``+test=pll`` (clock stopped with beats in flight, the beats that leave after
        the restart counted)
-     - open
+     - fixed
 
 These cases were also worked through the change and held. A core reset in mid-traffic
 lets each pipe move three more cycles, and every spine and pipe register is reset within

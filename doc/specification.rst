@@ -428,15 +428,20 @@ Item                                        Size               Derivation
 partition                                   114.9 x 230 um     SRAM columns of 210 um plus 10 um at each end,
                                                                width from utilization (below)
 channels W2 to W1 and E1 to E2              9.9 um             capped at 12 um by the specification
-spine                                       70 um              PLL halo of 45 um plus 12.5 um on each side
+spine                                       69.8 um            PLL halo of 45 um plus 12.4 um on each side
 north and south bands                       15.1 um each       port buffers, clock trunk and east-west wiring
-die                                         549.6 x 260.3 um   4 x 114.9 + 2 x 9.9 + 70 = 549.6,
+die                                         549.3 x 260.3 um   4 x 114.9 + 2 x 9.9 + 69.8 = 549.3,
                                                                230 + 2 x 15.1 = 260.3
 ==========================================  =================  ===============================================
 
-With the origin at the south-west corner of the die, the partitions lie at x = 0, 124.8,
-309.8 and 434.6 um and y = 15.1 um. The spine runs from x = 239.8 to 309.8 um, the
-channels from 114.9 to 124.8 and from 424.7 to 434.6 um. The partition was widened from
+With the origin at the south-west corner of the die, the partitions lie at x = 0, 124.85,
+309.53 and 434.38 um and y = 15.12 um. The spine runs from x = 239.76 to 309.53 um, the
+channels from 114.91 to 124.85 and from 424.44 to 434.38 um. The partitions' origins sit
+on a 0.432 um grid in x and a 2.16 um grid in y, where both the top's M4 and M5 tracks and
+its sites repeat, so each copy's pins land on the top's tracks and its rows on the top's
+rows. A mirrored copy's origin lies 0.216 um off that grid, less its width's remainder, so
+the east copies stand 0.24 um west of where the 70 um spine would put them. The floorplan
+check holds every copy to this. The partition was widened from
 the planned 100 um after its first placement (DR-9). The rows stop one row short of the
 north edge, so that the edge rail keeps its via stacks to M7.
 
@@ -491,13 +496,13 @@ standard cells and 6,368.0 um2 of SRAMs need a core of 25,370 um2 at 50%, which 
 Spine and PLL
 -------------
 
-The PLL (25 x 25 um) is placed at the spine's centre, at (274.8, 130.2) um, with a 10 um
-cell-free halo, so the keep-out is 45 x 45 um from x = 252.3 to 297.3 um and y = 107.7 to
+The PLL (25 x 25 um) is placed at the spine's centre, at (274.64, 130.22) um, with a 10 um
+cell-free halo, so the keep-out is 45 x 45 um from x = 252.1 to 297.1 um and y = 107.7 to
 152.7 um. Its LEF obstructs M1 to M7 over the whole macro, so no signal wiring crosses it
 below M8. Its ``ref_clk`` and ``clk_out`` pins are on its north edge and its ``enable``,
 ``cfg`` and ``lock`` pins on its south edge, all on M5.
 
-The PLL splits the spine, which keeps 12.5 um on each side of the halo (70 - 45 = 25 um).
+The PLL splits the spine, which keeps 12.4 um on each side of the halo (69.8 - 45 = 24.8 um).
 The register port pins lie on the south edge, the time pins of the partitions at the
 north end of their spine-facing edges and the bus pins at the south end. The plan put
 the time-of-day counter north of the PLL and the register bridge south of it, which
