@@ -5,8 +5,9 @@ Record m1 left three survivors: bit 18 of a histogram counter read and bit 17 of
 counter's increment, which need counts near 2^17, and the request of the histogram's
 access-lane select, reasoned but not proved. The bench now preloads one word of every
 counter SRAM just below a carry, through a hook in the project's SRAM model
-(``sim/fakeram_256x128.sv``, idle unless the bench asks), and counts across it, and it
-deposits event counters below bit 17 before traffic. The mutation draws were run again at
+(``sim/fakeram_256x128.sv``, idle unless the bench asks), and counts across it. The event
+counters are registers that no register write can load, and the bench does not deposit
+into them. The mutation draws were run again at
 both levels on the RTL with the reset stage (``signoff run ... --only mutants``, own
 output folders):
 
@@ -22,9 +23,9 @@ drawn from, so the counts are not of the same mutants.
 
 Still surviving, with the reason:
 
-- ``oam_pipe`` 27: bit 17 of ``event_count[i] + 1`` stuck at 0 in the counter's write. The
-  preload reaches bit 17 through the register's own reset path only at a count the run
-  does not reach; a better test is still open.
+- ``oam_pipe`` 27: bit 17 of ``event_count[i] + 1`` stuck at 0 in the counter's write. It
+  needs 2^17 events in one counter, against a few thousand in a run; a test that deposits
+  a count below the carry is still open.
 - ``oam_stamper`` 90: ``acc_req`` inverted in the histogram's access-lane select, the m1
   survivor. The equivalence checker was asked to prove it equal to the original with the
   bus held between requests: two runs ended without an answer (exit 2), and a run with the
