@@ -2,7 +2,7 @@
 OAM telemetry stamper: integration notes
 =========================================
 
-The stamper is a hard macro of 549.6 x 260.3 um that serves four 512-bit egress pipes at
+The stamper is a hard macro of 549.3 x 260.3 um that serves four 512-bit egress pipes at
 1.09375 GHz. Its own PLL makes the core clock from the 156.25 MHz SerDes reference and
 forwards it as ``core_clk_out``, so the scheduler and the downstream logic time the
 packet ports against the clock that the block uses. The ports and registers are
@@ -24,9 +24,9 @@ Pipe      x range (um)     North edge, south edge
 ========  ===============  ======================================================================
 0 (W2)    0 to 114.9       ``in0_*``, ``out0_*``
 1 (W1)    124.8 to 239.8   ``in1_*``, ``out1_*``
-2 (E1)    309.8 to 424.7   ``in2_*``, ``out2_*``
-3 (E2)    434.6 to 549.5   ``in3_*``, ``out3_*``
-spine     239.8 to 309.8   north: ``ref_clk``, ``core_rst_n``, ``core_clk_out``.
+2 (E1)    309.5 to 424.4   ``in2_*``, ``out2_*``
+3 (E2)    434.4 to 549.3   ``in3_*``, ``out3_*``
+spine     239.8 to 309.5   north: ``ref_clk``, ``core_rst_n``, ``core_clk_out``.
                            south: register port, ``scan_clk``, ``scan_mode``, ``scan_en``,
                            ``scan_in``, ``scan_out``
 ========  ===============  ======================================================================
@@ -254,8 +254,8 @@ PLL
 The PLL (cell ``oam_pll``, instance ``u_pll``) makes the core clock from ``ref_clk``.
 Its circuit and layout come from the clocking team. The project writes its views, which
 travel with the block, and the block's GDS leaves the PLL's area empty for the clocking
-team's layout, placed at the instance's origin (262.284, 117.720) um in orientation N.
-The centre is at (274.784, 130.220) um.
+team's layout, placed at the instance's origin (262.140, 117.720) um in orientation N.
+The centre is at (274.640, 130.220) um.
 
 Views
 -----
@@ -481,18 +481,41 @@ LEF                ``oam_stamper.lef``: pins on the north and south edges, the r
 Liberty            ``oam_stamper_SS.lib``, ``_TT`` and ``_FF``, one corner a session
 netlist            ``oam_stamper.v`` with supply pins, the partitions as cells
 SPEF               ``oam_stamper_<corner>.spef`` and ``oam_pipe_<corner>.spef``
-SDC                ``oam_stamper.func.sdc`` and ``oam_stamper.shift.sdc``
+SDC                ``oam_stamper_<corner>.func.sdc`` and ``.shift.sdc``, and ``oam_pipe_<corner>.func.sdc``
+                   and ``.shift.sdc``, with every budget and clock arrival as a number;
+                   ``oam_stamper.interface.sdc``, the packet ports against ``core_clk_out``
 PLL                ``views/oam_pll.lef``, ``views/oam_pll_ss.lib``, ``_tt.lib``, ``_ff.lib`` and
                    ``views/oam_pll_model.sv``, as under PLL
 =================  ==================================================================================
 
-The timing model relates every packet port to ``ref_clk``. The PLL's Liberty has no arc
-from its reference to its output, so for the model the core clock is derived from
-``ref_clk`` times 7 with the PLL's output edge on the reference edge, and the core tree's
-latency is inside the arcs. The model must be timed with propagated clocks: with ideal
-clocks its hold and clock-to-output figures are 430 to 446 ps optimistic. Its arcs are
-within 18 ps of flat timing at SS and 10 ps at FF. The SDC copies source the sign-off
-command's helper for the port budgets (``at_mean_arrival``).
+Each timing view relates the packet ports to a different clock:
+
+=====================================  ============================  ==============================================
+View                                   Packet ports related to       Assumes
+=====================================  ============================  ==============================================
+``oam_stamper_<corner>.lib``           ``ref_clk``                   the PLL's output edge on the ``ref_clk`` edge at
+                                                                     the pin; the core tree's latency is inside the
+                                                                     arcs, so it needs propagated clocks
+``oam_stamper_<corner>.<mode>.sdc``    the core clock at             the netlist and SPEF of the same corner; the
+                                       ``u_pll/clk_out``             budgets count from the mean arrival, held as
+                                                                     that corner's arrival of a reference register
+``oam_stamper.interface.sdc``          ``core_clk_out`` at its pin   the phase d within 30 ps at every corner
+``oam_pipe_<corner>.<mode>.sdc``       the partition's ``clk``       as the top's files, with the partition budgets
+=====================================  ============================  ==============================================
+
+The interface file is the chip's view. It gives the windows above (inputs between 30 and
+340 ps after the ``core_clk_out`` edge, outputs valid 425 ps before the next edge and
+changing no earlier than 30 ps before one) and holds no tree figure, so it serves every
+corner. The model writer cannot relate the packet ports to ``core_clk_out``, a generated
+clock on an output that clocks no register, so the relation lives in that file. The plain
+SDCs exist per corner because the mean arrival moves from about 428 ps at SS to 261 ps at
+FF, and one figure would be optimistic at the other corner. Every port's setup and hold
+slack under each plain file equals that under the sign-off constraints within 0.001 ps,
+and flat timing with the interface file moves each side's worst slack by exactly the
+phase, the clock path shared with ``core_clk_out`` and the 30 ps of the windows
+(``make top-views-check``, 73 checks, run t4). OpenSTA takes no endpoint at the PLL's
+``enable`` and ``cfg`` pins, whose Liberty has no check, so their 4.0 ns bound is timed by
+the sign-off command and not by that timer.
 
 The PLL's views travel with the block, because the PLL is a black box whose circuit comes
 from the clocking team. The README states whether the delivered views are signed off.

@@ -36,8 +36,9 @@ bound check in ``tb/oam_pipe_checks``  fails on a ``bus_req`` that a pipe sample
                                        its own reset stage is low
 =====================================  ===============================================
 
-All eleven runs pass in 31.8 s (``make bench``). The bound check failed as intended on a
-copy of the RTL with the bus fan-out on the spine's reset. Packet latency is unchanged
+All eleven runs pass in 25.9 s (``make bench``). The bound check failed as intended on a
+copy of the RTL without the partition's reset stage; a copy with the bus fan-out on the
+spine's reset passes, since the bridge's two register stages leave a cycle of margin. Packet latency is unchanged
 (11 cycles for every packet, ``+test=workload``). Sign-off of both levels is in run t4.
 
 Not checked: the four-state netlist simulation at an access first sampled at the edge
