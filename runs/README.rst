@@ -22,9 +22,12 @@ t2b  oam_stamper, 549.6 x 260.3 um  routed, GDS           +25.5 ps   0          
 t3a  oam_stamper, 549.6 x 260.3 um  whole sign-off        +46.0 ps   0           +16.0 ps       0         0                      196,615 um of wire      t3
 t3b  both levels                    make signoff, PASS    +46.0 ps   0           +16.0 ps       0         0                      1,831 um2 spine cells   t3
 t3c  oam_stamper, spine aim +17 ps   whole sign-off        +37.8 ps   0           +10.7 ps       0         0                      2,012 um2 spine cells   t3
+t4   both levels, reset stage       make signoff          +31.6 ps   0           +14.7 ps (FF)  0         0                      6,265 um2 partition     h1, r3
 ===  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,
 ``b1-first-bench.rst``, ``m1-mutants.rst``, ``p3-partition-signoff.rst``,
-``t2-top-route.rst``, ``t3-top-signoff.rst`` and ``f1-rtl-freeze.rst``. Sign-off figures
+``t2-top-route.rst``, ``t3-top-signoff.rst``, ``f1-rtl-freeze.rst``, ``r2-pll.rst``,
+``o1-clock-offset.rst``, ``h1-hold-repair.rst``, ``r3-reset-stage.rst``,
+``s1-spine-placement.rst``, ``m2-mutants.rst`` and ``k1-faults.rst``. Sign-off figures
 are in ``signoff.csv``, written by the sign-off command with ``--record``.

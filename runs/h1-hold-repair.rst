@@ -55,15 +55,15 @@ routes, to cover extraction. With the extracted repair stage, the margins are 0,
 ==============================================  ==============  ==============
 Figure (sign-off runs)                          t3b             t4
 ==============================================  ==============  ==============
-partition cells, cell area                      39,610, 6,317   see README
-partition power                                 64.0 mW         see README
-partition worst hold, func SS / FF              +28.3 / +8.9    see README
-partition worst hold, shift SS / FF             +28.3 / +8.9    see README
-top cells, cell area                            16,986, 1,832   see README
-top power                                       266.6 mW        see README
-top worst hold, func SS / FF                    +48.1 / +16.0   see README
-top worst hold, shift SS / FF                   +40.2 / +16.0   see README
-flat worst hold, func FF / shift FF             +16.9 / +2.3    see README
+partition cells, cell area                      39,610, 6,317   39,101, 6,265
+partition power                                 64.0 mW         63.4 mW
+partition worst hold, func SS / FF              +28.3 / +8.9    +24.9 / +9.0
+partition worst hold, shift SS / FF             +28.3 / +8.9    +24.9 / +9.0
+top cells, cell area                            16,986, 1,832   12,198, 1,440
+top power                                       266.6 mW        262.2 mW
+top worst hold, func SS / FF                    +48.1 / +16.0   +51.8 / +21.5
+top worst hold, shift SS / FF                   +40.2 / +16.0   +40.3 / +14.7
+flat worst hold, func FF / shift FF             +16.9 / +2.3    +9.1 / +1.1
 ==============================================  ==============  ==============
 
 Not treated: the spine's same-leaf links at the top, above. The partition's inputs still

@@ -1,37 +1,37 @@
 name,figure,value
 oam_pipe,bench_beats_per_kcycle,1000
-oam_pipe,bench_cycles,24438
+oam_pipe,bench_cycles,25015
 oam_pipe,bench_latency_max_cycles,11
 oam_pipe,bench_latency_min_cycles,11
 oam_pipe,bench_traced_per_kcycle,500
-oam_pipe,cell_area_um2,6316.87
+oam_pipe,cell_area_um2,6265.06
 oam_pipe,core_area_um2,25693.9
 oam_pipe,die_area_um2,26434.4
 oam_pipe,excepted_endpoints,0
 oam_pipe,exceptions,0
-oam_pipe,hold_slack_ns,0.008918
+oam_pipe,hold_slack_ns,0.008954
 oam_pipe,period_ns,0.914286
-oam_pipe,power_mw,64.0334
-oam_pipe,setup_slack_ns,0.045785
-oam_pipe,synth_cells,31839
-oam_pipe,timed_endpoints,62020
-oam_pipe,wire_length_um,393490
+oam_pipe,power_mw,63.4028
+oam_pipe,setup_slack_ns,0.042252
+oam_pipe,synth_cells,31794
+oam_pipe,timed_endpoints,62466
+oam_pipe,wire_length_um,391486
 oam_stamper,bench_beats_per_kcycle,1000
-oam_stamper,bench_cycles,24438
+oam_stamper,bench_cycles,25015
 oam_stamper,bench_latency_max_cycles,11
 oam_stamper,bench_latency_min_cycles,11
 oam_stamper,bench_traced_per_kcycle,500
-oam_stamper,cell_area_um2,1831.53
-oam_stamper,core_area_um2,142891
-oam_stamper,die_area_um2,143039
-oam_stamper,excepted_endpoints,879
+oam_stamper,cell_area_um2,1440.11
+oam_stamper,core_area_um2,142820
+oam_stamper,die_area_um2,142969
+oam_stamper,excepted_endpoints,871
 oam_stamper,exceptions,20
-oam_stamper,hold_slack_ns,0.01602
+oam_stamper,hold_slack_ns,0.01467
 oam_stamper,latency_spread_cycles,0
 oam_stamper,max_delays_ns,14.9143
 oam_stamper,period_ns,6.4
-oam_stamper,power_mw,266.594
-oam_stamper,setup_slack_ns,0.046016
-oam_stamper,synth_cells,4569
-oam_stamper,timed_endpoints,17891
-oam_stamper,wire_length_um,196615
+oam_stamper,power_mw,262.223
+oam_stamper,setup_slack_ns,0.031604
+oam_stamper,synth_cells,4554
+oam_stamper,timed_endpoints,18006
+oam_stamper,wire_length_um,193301
