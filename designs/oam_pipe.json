@@ -57,7 +57,8 @@
    "+test=both_resets",
    "+test=crossing_resets",
    "+test=pll",
-   "+test=scan_clock"
+   "+test=scan_clock",
+   "+test=counters"
   ]
  },
  "spec": "doc/specification.rst",

@@ -465,7 +465,7 @@ module histogram (
       else if (clear_run) begin
         count_addr[m] <= clear_addr;
       end
-      else if (update_accept[m]) begin
+      else if (update_accept[m] & ~forward[m]) begin
         count_addr[m] <= slot_set;
       end
       else if (counter_grant[m]) begin

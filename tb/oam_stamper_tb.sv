@@ -1359,7 +1359,8 @@ module oam_stamper_tb;
   endtask
 
   // Updates of one word every other cycle take it from the forwarding register, which frees
-  // the read slot between them, so a read in that memory drops no update.
+  // the read slot between them, so a read in that memory drops no update. The read is of
+  // another word of the same memory and lane, so that it must address its own word.
   task automatic forwarded_slots();
     bit [31:0] drops[4];
     longint stream_end;
@@ -1371,8 +1372,8 @@ module oam_stamper_tb;
     stream_end = cycle + 2 * 160;
     core_cycles(20);
     for (int p = 0; p < 4; p++)
-      check_read(pipe_address(p, REG_HIST + 16 * PRELOAD_SET + 4), 32'(model[p].hist.expected(PRELOAD_SET, 4)),
-                 $sformatf("pipe %0d counter read beside forwarded updates", p));
+      check_read(pipe_address(p, REG_HIST + 16 * (PRELOAD_SET - 1) + 5), 32'(model[p].hist.expected(PRELOAD_SET - 1, 5)),
+                 $sformatf("pipe %0d read of another word in the memory of forwarded updates", p));
     if (access_ack_cycle > stream_end)
       fail("the counter reads ended after the stream of updates");
     drain();
@@ -2277,6 +2278,34 @@ module oam_stamper_tb;
       tx.random_mix(p, 15);
   endtask
 
+  // The event counters count past 2^17, which no other run reaches and no register can load:
+  // one-beat packets back to back on every pipe, 2^17 + 64 of them, counted in PKT_IN and
+  // read against the model in the final check.
+  localparam int COUNTER_PACKETS = (1 << 17) + 64;
+
+  task automatic test_counters();
+    int sent;
+    configure_pipes();
+    anchor_time();
+    sent = 0;
+    while (sent < COUNTER_PACKETS) begin
+      int chunk;
+      chunk = COUNTER_PACKETS - sent < 4096 ? COUNTER_PACKETS - sent : 4096;
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < chunk; n++)
+          tx.send(p, tx.new_packet(64, p), 0);
+      drain();
+      sent += chunk;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (model[p].counter[REG_PKT_IN] < COUNTER_PACKETS)
+        fail($sformatf("pipe %0d model counted %0d packets in, fewer than the %0d sent", p,
+                       model[p].counter[REG_PKT_IN], COUNTER_PACKETS));
+      check_read(pipe_address(p, REG_PKT_IN), 32'(model[p].counter[REG_PKT_IN]),
+                 $sformatf("pipe %0d PKT_IN counted past 2^17", p));
+    end
+  endtask
+
   task automatic test_scan_clock();
     configure_pipes();
     anchor_time();
@@ -2315,6 +2344,7 @@ module oam_stamper_tb;
       "crossing_resets": test_crossing_resets();
       "pll": test_pll();
       "scan_clock": test_scan_clock();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_check();
