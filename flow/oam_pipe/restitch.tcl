@@ -89,7 +89,7 @@ proc chain_head {block chain} {
     error "scan_in\[$chain\] reaches no scan input through buffers"
 }
 
-# Each scan_out port gets a new buffer of its own beside its chain's new last flop. The
+# Each scan_out port gets a new buffer of its own at its pin. The
 # old path to the port may share buffers with functional loads after repair, so only its
 # cells left without a load are taken out.
 proc chain_tail {block chain} {
@@ -152,6 +152,15 @@ proc move_beside {cell inst} {
     $cell setPlacementStatus PLACED
 }
 
+# The port's buffer goes to the pin, so that the wire inside the partition is repaired
+# here and the top sees a buffer's drive at the pin. Beside the last flop, a chain that
+# ended 120 um from its pin broke the top's slew limit on the top's wire.
+proc move_to_pin {cell port} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+}
+
 set report [open $scan_chain_report w]
 set lockups 0
 for {set position 0} {$position < $chain_count} {incr position} {
@@ -184,7 +193,7 @@ for {set position 0} {$position < $chain_count} {incr position} {
 
     set out_pin [lindex $tails $position]
     $out_pin connect $link
-    move_beside [$out_pin getInst] $previous
+    move_to_pin [$out_pin getInst] [$block findBTerm "scan_out\[$chain\]"]
 
     puts $report [format "chain %d: %d flops, %d lockup latches, scan_in\[%d\] %s ... %s scan_out\[%d\]" \
         $chain [llength $links] $chain_lockups $chain [$first getName] [$previous getName] $chain]
