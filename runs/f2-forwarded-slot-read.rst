@@ -47,9 +47,29 @@ their figures are those of the release run in ``runs/README.rst``.
 Event counters past 2^17
 ------------------------
 
-The same bench change adds ``+test=counters``, which sends 2^17 + 64 one-beat packets
-back to back into every pipe and checks ``PKT_IN`` against the model. It is the only run
-that takes an event counter across bit 17, which no register can load, so mutant 27 of
-record m2 (bit 17 of the event counters' increment stuck at 0) now has a test. It takes
-about 15 s of the bench's 40, and every run together now takes about 43 s in
-``make bench``.
+The same bench change adds ``+test=counters``. The surviving mutant 27 of record m2 holds
+bit 17 of one event counter's increment at 0, and the sign-off command's draw places it in
+the write of ``event_count[6]``, ``SPILL_DROP``, not in all counters at once. A first
+version of the run sent 2^17 + 64 untraced one-beat packets into every pipe and took
+``PKT_IN`` across bit 17. It caught the same fault put by hand into every counter, but the
+sign-off command's mutation run of the partition still listed mutant 27 as a survivor,
+since no spill was dropped.
+
+The run now sends 2^17 + 64 short traced packets, whose records need a second beat, back
+to back into pipe 1 (W1, the copy that the partition's own runs replace with a mutant or
+its netlist), against the scheduler's idle rule. Each counts in ``PKT_IN``,
+``PKT_TRACED`` and ``SPILL_DROP`` (131,103 spill drops, since the last packet of each
+group of 4,096 is followed by idle cycles), and the final check reads every counter
+against the model. With bit 17 of ``SPILL_DROP``'s increment held at 0 by hand, it fails::
+
+    pipe 1 register 0000000e: read 0000001f at 400e, expected 0002001f
+
+===========================================  =======================  ======================
+Partition mutation draw                      m2                       after
+===========================================  =======================  ======================
+all modules (of 30)                          29 caught, 27 survives   30 caught
+===========================================  =======================  ======================
+
+Command: ``signoff run signoff/oam_pipe.toml --only mutants -j 6 --out
+build/bench_dev/mut_pipe`` (137 s). The run takes 14.1 s, and the twelve runs together take
+40.2 s in ``make bench``.

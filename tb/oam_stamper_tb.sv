@@ -2278,10 +2278,19 @@ module oam_stamper_tb;
       tx.random_mix(p, 15);
   endtask
 
-  // The event counters count past 2^17, which no other run reaches and no register can load:
-  // one-beat packets back to back on every pipe, 2^17 + 64 of them, counted in PKT_IN and
-  // read against the model in the final check.
+  // The event counters count past 2^17, which no other run reaches and no register can load.
+  // Short traced packets whose record needs a second beat are sent back to back, against the
+  // scheduler's idle rule, so that every packet counts in PKT_IN, PKT_TRACED and SPILL_DROP,
+  // and its path, which no table holds, in HIST_MISS or HIST_DROP. The final check reads them.
+  // One pipe carries it to keep the run short: W1, the copy that the partition's own runs
+  // replace with its netlist or a mutant.
   localparam int COUNTER_PACKETS = (1 << 17) + 64;
+  localparam int COUNTER_PIPE = 1;
+  localparam int counter_floor[3] = '{REG_PKT_IN, REG_PKT_TRACED, REG_SPILL_DROP};
+
+  function automatic bit [23:0] unknown_spi(int p);
+    return {8'hE5, 8'(p), 8'h71};
+  endfunction
 
   task automatic test_counters();
     int sent;
@@ -2291,19 +2300,15 @@ module oam_stamper_tb;
     while (sent < COUNTER_PACKETS) begin
       int chunk;
       chunk = COUNTER_PACKETS - sent < 4096 ? COUNTER_PACKETS - sent : 4096;
-      for (int p = 0; p < 4; p++)
-        for (int n = 0; n < chunk; n++)
-          tx.send(p, tx.new_packet(64, p), 0);
+      for (int n = 0; n < chunk; n++)
+        tx.send(COUNTER_PIPE, tx.short_traced(COUNTER_PIPE, 32, 0, unknown_spi(COUNTER_PIPE), tx.random_delay()), 0);
       drain();
       sent += chunk;
     end
-    for (int p = 0; p < 4; p++) begin
-      if (model[p].counter[REG_PKT_IN] < COUNTER_PACKETS)
-        fail($sformatf("pipe %0d model counted %0d packets in, fewer than the %0d sent", p,
-                       model[p].counter[REG_PKT_IN], COUNTER_PACKETS));
-      check_read(pipe_address(p, REG_PKT_IN), 32'(model[p].counter[REG_PKT_IN]),
-                 $sformatf("pipe %0d PKT_IN counted past 2^17", p));
-    end
+    foreach (counter_floor[i])
+      if (model[COUNTER_PIPE].counter[counter_floor[i]] <= (1 << 17))
+        fail($sformatf("pipe %0d: the model counted only %0d at %h, not past 2^17", COUNTER_PIPE,
+                       model[COUNTER_PIPE].counter[counter_floor[i]], counter_floor[i]));
   endtask
 
   task automatic test_scan_clock();
