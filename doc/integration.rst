@@ -32,16 +32,16 @@ spine     239.8 to 309.5   north: ``ref_clk``, ``core_rst_n``, ``core_clk_out``.
 ========  ===============  ======================================================================
 
 Every signal pin is on M5. The views and the figures in these notes are for the block in
-orientation N, with these pins by edge:
+orientation N, with these pins by edge (pin places of run v1.0):
 
 ======  ======================================================================  =====
 Edge    Pins                                                                    Count
 ======  ======================================================================  =====
 north   ``in<k>_*``, 585 above each pipe                                        2,340
-north   ``ref_clk``, ``core_rst_n`` and ``core_clk_out`` at x = 268.3, 271.7    3
-        and 274.5 um
+north   ``ref_clk``, ``core_rst_n`` and ``core_clk_out`` at x = 268.1, 272.4    3
+        and 274.4 um
 south   ``out<k>_*``, 586 below each pipe                                       2,344
-south   register port, 85 pins from x = 279.5 um east                           85
+south   register port, 85 pins between x = 270.1 and 279.6 um                   85
 south   ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``     75
 ======  ======================================================================  =====
 
@@ -72,14 +72,14 @@ Clock             Dir  Frequency    Use
 ``reg_clk`` and ``ref_clk`` need no relation to each other or to ``core_clk``. The PLL's
 jitter is not part of its views, so the 27 ps of setup and 8 ps of hold uncertainty that
 the block's timing allows on ``core_clk`` must cover it. Each clock reaches the spine
-registers after the insertion delay of its tree inside the block (run r2):
+registers after the insertion delay of its tree inside the block (run v1.0):
 
 =====================================  ======  ======
 Mean arrival at the spine registers    SS      FF
 =====================================  ======  ======
-``core_clk`` from the PLL's output     432 ps  263 ps
-``reg_clk`` from its pin               494 ps  282 ps
-``scan_clk`` from its pin              598 ps  342 ps
+``core_clk`` from the PLL's output     428 ps  264 ps
+``reg_clk`` from its pin               505 ps  287 ps
+``scan_clk`` from its pin              599 ps  342 ps
 =====================================  ======  ======
 
 
@@ -109,9 +109,10 @@ Ports                    Requirement or guarantee, from a rising edge of ``core_
 The wire between the block's pins and the scheduler's or receiver's registers, and the
 insertion delay of their own clock trees, are the integrator's. The offset d is measured
 on the routed block by the project's flat timing at the slow and fast corners, which fails
-when its magnitude exceeds 30 ps. It is +17.9 ps at SS and +23.0 ps at FF, with
-``core_clk_out`` 403.6 ps and 240.8 ps after the PLL's output edge (run r2), so the phase
-varies by 5.1 ps between the corners.
+when its magnitude exceeds 30 ps. It is +18.2 ps at SS and +26.0 ps at FF, with
+``core_clk_out`` 403.1 ps and 240.4 ps after the PLL's output edge (run v1.0), so the phase
+varies by 7.8 ps between the corners. Taken over every ``core_clk`` register instead of the
+port registers alone, the offset is +16.6 ps at SS and +24.1 ps at FF.
 
 ``core_clk_out`` runs only while the PLL is locked. It is low while the PLL is disabled or
 unlocked, and in ``shift`` mode it carries ``scan_clk``. Logic clocked by it must
@@ -152,8 +153,8 @@ The register port is a four-signal request and acknowledge port on ``reg_clk``
 until it samples the one-cycle ``reg_ack``, and may present the next access in the
 following cycle. The block's budgets are 2.0 ns each way, counted from the mean arrival
 of ``reg_clk`` at the port registers inside the block. That arrival lags the ``reg_clk``
-pin by the insertion delay of the block's register clock tree, 494 ps at SS and 282 ps
-at FF (run r2), so the requester must hold its outputs for that long after the edge at
+pin by the insertion delay of the block's register clock tree, 505 ps at SS and 287 ps
+at FF (run v1.0), so the requester must hold its outputs for that long after the edge at
 the pin and must allow the same delay on ``reg_ack`` and ``reg_rdata``.
 
 The port never blocks. An access to a core-domain register while the core domain is in
@@ -229,7 +230,7 @@ chain passes from one clock leaf to the next. A lockup latch adds no shift cycle
 reset synchronizers are on no chain.
 
 The lengths below come from the shift simulation through every chain of the final
-netlists (``make scan-shift``, run r2). Each partition holds 9,937 scan flops and the
+netlists (``make scan-shift``, run v1.0). Each partition holds 9,937 scan flops and the
 spine 1,495.
 
 ===============================  ==========================  =====  =============
@@ -278,15 +279,15 @@ Pins
 ===============  ===  =======================  ===================================================================
 Pin              Dir  Place on M5              Function and timing
 ===============  ===  =======================  ===================================================================
-``ref_clk``      in   north edge, x = 268.3    reference from the ``ref_clk`` port through one buffer, timed as
+``ref_clk``      in   north edge, x = 268.1    reference from the ``ref_clk`` port through one buffer, timed as
                                                its own clock of 6.4 ns
-``clk_out``      out  north edge, x = 281.3    7 x ``ref_clk`` to the core clock mux. It is the source of
+``clk_out``      out  north edge, x = 281.1    7 x ``ref_clk`` to the core clock mux. It is the source of
                                                ``core_clk``, whose phase to ``ref_clk`` is never timed
-``enable``       in   south edge, x = 271.9    ``PLL_CTRL.enable`` from a ``reg_clk`` register, held to 4.0 ns
+``enable``       in   south edge, x = 271.7    ``PLL_CTRL.enable`` from a ``reg_clk`` register, held to 4.0 ns
                                                by ``set_max_delay``
-``cfg[3:0]``     in   south edge, x = 272.8    ``PLL_CTRL.cfg``, timed as ``enable``
-                      to 275.7
-``lock``         out  south edge, x = 277.6    asynchronous, 100 ps after ``ref_clk`` in the SS view and 45 ps
+``cfg[3:0]``     in   south edge, x = 272.7    ``PLL_CTRL.cfg``, timed as ``enable``
+                      to 275.6
+``lock``         out  south edge, x = 277.5    asynchronous, 100 ps after ``ref_clk`` in the SS view and 45 ps
                                                in the FF view. Held to one core period to each receiver,
                                                without clock latency and without a hold check
 ``VDDPLL``       \-   M7, four straps          own supply
@@ -306,15 +307,15 @@ The keep-out is the macro grown by 10 um on every side, 45 x 45 um from x = 252.
 297.3 um and y = 107.7 to 152.7 um, a placement blockage of the top's floorplan. The
 LEF obstructs M1 to M7 over the macro, and the core power straps stop at the keep-out,
 so only the PLL's own M8 and M9 straps pass over it. Measured on the routed layout of
-run r2:
+run v1.0:
 
 =========================================  =============================================================
 Item                                       Result
 =========================================  =============================================================
-nearest cell                               10.04 um from the outline, a tap cell just outside the
-                                           south-east corner of the keep-out
+nearest cell                               10.01 um from the outline, a tap cell just outside the
+                                           south-west corner of the keep-out
 cells within 10 um                         0
-signal wires below M8 over the macro       0 of 22,044 routed signal nets
+signal wires below M8 over the macro       0 of 17,379 routed signal nets
 nets that enter the outline                8, each only on its own PLL pin
 =========================================  =============================================================
 
@@ -326,7 +327,7 @@ Supply
 
 ``VDDPLL`` is fed at two points on the PLL's outer M9 straps and shares ``VSS`` with the
 core. The figures below rest on the specification's 4 mW for the PLL, which has no
-current profile of its own, so they are estimates (run r2):
+current profile of its own, so they are estimates (run v1.0):
 
 =============================================  ====================================================
 Item                                           Value
@@ -334,9 +335,9 @@ Item                                           Value
 PLL current at 4 mW and 0.63 V                 6.35 mA
 load in the static IR analysis                 4.03 mW, 6.39 mA (the 4 mW and the SS view's
                                                26 uW of leakage and switching)
-feed point 1, (266.0, 130.2) um on M9          3.27 mA, 51.1% of the current
-feed point 2, (284.0, 130.2) um on M9          3.13 mA, 48.9% of the current
-static drop at the PLL's ``VDDPLL`` pins       3.82 mV, 0.61% of 0.63 V, against 2% (12.6 mV)
+feed point 1, (266.0, 130.2) um on M9          3.28 mA, 51.3% of the current
+feed point 2, (284.0, 130.2) um on M9          3.11 mA, 48.7% of the current
+static drop at the PLL's ``VDDPLL`` pins       3.84 mV, 0.61% of 0.63 V, against 2% (12.6 mV)
 resistance from the feed points to the pins    0.60 ohm, against 1.98 ohm at 6.35 mA
 =============================================  ====================================================
 
@@ -348,22 +349,22 @@ Interface paths
 ---------------
 
 The paths between the PLL and the register domain, from the sign-off timing of the top in
-``func`` mode (run r2, estimates, because the pins' loads and the ``lock`` arc are those
+``func`` mode (run v1.0, estimates, because the pins' loads and the ``lock`` arc are those
 of the views):
 
 ================================================  ===========================  ==========  ==========
 Path                                              Bound                        Slack, SS   Slack, FF
 ================================================  ===========================  ==========  ==========
-``PLL_CTRL.enable`` register to ``enable``        4.0 ns from ``reg_clk``      +3,180.9    +3,566.6
-``PLL_CTRL.cfg`` registers to ``cfg[3:0]``,       4.0 ns from ``reg_clk``      +3,171.0    +3,563.5
-worst bit (``cfg[3]``)
-``lock`` to the ``reg_clk`` lock synchronizer     914 ps, no clock latency     +742.8      +835.1
+``PLL_CTRL.enable`` register to ``enable``        4.0 ns from ``reg_clk``      +3,189.2    +3,569.5
+``PLL_CTRL.cfg`` registers to ``cfg[3:0]``,       4.0 ns from ``reg_clk``      +3,193.8    +3,571.3
+worst bit (``cfg[0]`` at SS, ``cfg[2]`` at FF)
+``lock`` to the ``reg_clk`` lock synchronizer     914 ps, no clock latency     +753.2      +841.3
 ================================================  ===========================  ==========  ==========
 
 Slacks are in ps. The sign-off crossings report lists ``lock`` (a ``ref_clk`` output) into
 the core reset synchronizer (``core_clk``) and the core reset state synchronizer
 (``reg_clk``), both as reset crossings, and into the lock synchronizer (``reg_clk``) as a
-synchronized crossing. Both entries pass in run r2.
+synchronized crossing. Both entries pass in run v1.0.
 
 ``make pll-report`` writes all of these figures to ``build/reports/pll.txt`` from the top's
 sign-off run, its routed DEF, the feed points and the PLL's views, and stops with the
@@ -404,12 +405,12 @@ sign-off IR check at each level and added up per rail by the project's own check
 =============  ========================  ==============  =====  =====
 Net            Top grid, worst at        Partition grid  Total  Limit
 =============  ========================  ==============  =====  =====
-``VDD``        1.58%, ``u_pipe_e2``      0.23%           1.81%  3%
-``VSS``        1.68%, ``u_pipe_w2``      0.25%           1.92%  3%
+``VDD``        1.61%, ``u_pipe_e2``      0.23%           1.84%  3%
+``VSS``        1.66%, ``u_pipe_w2``      0.22%           1.88%  3%
 ``VDDPLL``     0.61%, ``u_pll``          none            0.61%  2%
 =============  ========================  ==============  =====  =====
 
-These are estimates, because the SRAM and PLL loads rest on their abstract views (run r2).
+These are estimates, because the SRAM and PLL loads rest on their abstract views (run v1.0).
 
 
 Partition budgets
@@ -427,38 +428,39 @@ up to 30 ps from the partition's mean arrival, the clock offset between the leve
 425 = 370 + 25 + 30 ps in, and 510 = 455 + 25 + 30 ps out. The time, bus and reset ports
 have half the core period each way, which holds the spine's launching or capturing
 register, the route to the outer partitions and the same offset. The minimum delays follow
-the fastest arrival that the top delivers to each group at FF in flat timing, rounded down
-to leave at least 4 ps. The bus return registers in the spine take their hold up to 11 ps
-after the partition's mean arrival, so the bus outputs have a minimum output delay below
-zero.
+the fastest arrival that the top delivers to each group at the fast and slow corners in flat
+timing, rounded down to leave at least 4 ps. The bus return registers in the spine take
+their hold up to 17.1 ps after the partition's mean arrival (``u_pipe_e1`` at SS), so the
+bus outputs have a minimum output delay below zero.
 
 Beside each budget stand the worst slacks of the paths through the group in the
 partition's own sign-off (setup at SS, hold at FF), and what flat timing of the whole
 block finds at the partition pins in the worst of the four places. For inputs that is the
 earliest arrival at FF and its margin over the minimum delay. For outputs it is the
 margin to the top's setup requirement at SS and hold requirement at FF. The setup side of
-the inputs in flat timing is part of each place's worst setup slack, +28.4 ps at SS in
-every place. Delays and slacks are in ps (run r2).
+the inputs in flat timing is part of each place's worst setup slack, +54.1 ps at SS in
+every place. Delays and slacks are in ps (run v1.0).
 
 ===========  ============================================  =====  =====  ================  ================  ==========================================
 Mode         Group                                         Max    Min    Partition setup   Partition hold    Flat timing, worst place
 ===========  ============================================  =====  =====  ================  ================  ==========================================
-func         packet in: ``in_*``                           425    5      +233.7            +14.0             from 10.4, +5.4 over the minimum (E1)
-func         time: ``time_sec``, ``time_ns``               457    15     +216.1            +8.9              from 23.3, +8.3 (W1)
-func         bus in: ``bus_req``, ``bus_we``,              457    20     +93.7             +14.7             from 29.5, +9.5 (E1)
+func         packet in: ``in_*``                           425    -15    +106.1            +49.4             from -7.7, +7.3 over the minimum (W2)
+func         time: ``time_sec``, ``time_ns``               457    15     +164.4            +32.1             from 21.4, +6.4 (W1)
+func         bus in: ``bus_req``, ``bus_we``,              457    20     +102.3            +39.2             from 28.4, +8.4 (W1)
              ``bus_addr``, ``bus_wdata``
-func         reset: ``rst_n``                              457    20     +46.7             +25.0             from 26.8, +6.8 (W1)
-func         scan in: ``scan_en``, ``scan_in``             457    0      +59.3             +17.9             held constant by the top
-func         packet out: ``out_*``                         510    0      +171.2            +60.1             setup +116.7 (W2), hold +52.5 (E1)
-func         bus out: ``bus_ack``, ``bus_rdata``           457    -8     +131.9            +65.4             setup +201.1 (E2), hold +35.9 (E1)
-func         scan out: ``scan_out``                        457    0      +167.5            +48.3             not timed at the top in ``func``
-shift        scan in: ``scan_in``                          5,000  0      +4,674.0          +17.9             from 5.9, +5.9 (W1)
-shift        packet in: ``in_*``                           5,000  -15    +4,744.5          +14.0             from -10.0, +5.0 (E1)
-shift        spine inputs: ``scan_en``, ``rst_n``,         5,000  0      +4,589.5          +8.9              from 4.6, +4.6 (W1)
-             ``time_*``, bus inputs
-shift        packet and bus out: ``out_*``, ``bus_ack``,   5,000  0      +4,674.7          +60.1             setup +4,658.2 (W2), hold +36.0 (E1)
+func         reset: ``rst_n``                              457    10     +182.6            +49.6             from 35.8, +25.8 (E1)
+func         scan in: ``scan_en``, ``scan_in``             457    0      +73.0             +26.6             held constant by the top
+func         packet out: ``out_*``                         510    0      +173.5            +60.5             setup +120.1 (W1), hold +48.1 (E1)
+func         bus out: ``bus_ack``, ``bus_rdata``           457    -26    +209.8            +37.6             setup +208.0 (E2), hold +40.5 (E1)
+func         scan out: ``scan_out``                        457    0      +182.6            +75.4             not timed at the top in ``func``
+shift        scan in: ``scan_in``                          5,000  0      +4,673.7          +26.6             from 10.5, +10.5 (W1)
+shift        packet in: ``in_*``                           5,000  -45    +4,616.8          +19.4             from -23.4, +21.6 (W2)
+shift        spine inputs: ``scan_en``, ``time_*``,        5,000  0      +4,615.9          +17.1             from 8.8, +8.8 (W1)
+             bus inputs
+shift        reset: ``rst_n``                              5,000  -10    +4,725.4          +29.6             from 23.2, +33.2 (E1)
+shift        packet and bus out: ``out_*``, ``bus_ack``,   5,000  0      +4,752.6          +60.5             setup +4,658.4 (W1), hold +40.5 (E1)
              ``bus_rdata``
-shift        scan out: ``scan_out``                        5,000  0      +4,710.4          +48.3             setup +3,448.5 (W2), hold +91.7 (W1)
+shift        scan out: ``scan_out``                        5,000  0      +4,725.5          +75.4             setup +4,229.6 (W2), hold +110.0 (E1)
 ===========  ============================================  =====  =====  ================  ================  ==========================================
 
 The half-period budgets are 457.1 ps in ``func`` and 5,000 ps in ``shift``.
@@ -508,12 +510,12 @@ The interface file is the chip's view. It gives the windows above (inputs betwee
 changing no earlier than 30 ps before one) and holds no tree figure, so it serves every
 corner. The model writer cannot relate the packet ports to ``core_clk_out``, a generated
 clock on an output that clocks no register, so the relation lives in that file. The plain
-SDCs exist per corner because the mean arrival moves from about 428 ps at SS to 261 ps at
+SDCs exist per corner because the mean arrival moves from about 428 ps at SS to 264 ps at
 FF, and one figure would be optimistic at the other corner. Every port's setup and hold
 slack under each plain file equals that under the sign-off constraints within 0.001 ps,
 and flat timing with the interface file moves each side's worst slack by exactly the
 phase, the clock path shared with ``core_clk_out`` and the 30 ps of the windows
-(``make top-views-check``, 73 checks, run t4). OpenSTA takes no endpoint at the PLL's
+(``make top-views-check``, 73 checks, run v1.0). OpenSTA takes no endpoint at the PLL's
 ``enable`` and ``cfg`` pins, whose Liberty has no check, so their 4.0 ns bound is timed by
 the sign-off command and not by that timer.
 

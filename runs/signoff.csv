@@ -4,34 +4,34 @@ oam_pipe,bench_cycles,25015
 oam_pipe,bench_latency_max_cycles,11
 oam_pipe,bench_latency_min_cycles,11
 oam_pipe,bench_traced_per_kcycle,500
-oam_pipe,cell_area_um2,6265.06
+oam_pipe,cell_area_um2,6238.05
 oam_pipe,core_area_um2,25693.9
 oam_pipe,die_area_um2,26434.4
 oam_pipe,excepted_endpoints,0
 oam_pipe,exceptions,0
-oam_pipe,hold_slack_ns,0.008954
+oam_pipe,hold_slack_ns,0.010387
 oam_pipe,period_ns,0.914286
-oam_pipe,power_mw,63.4028
-oam_pipe,setup_slack_ns,0.042252
-oam_pipe,synth_cells,31794
-oam_pipe,timed_endpoints,62466
-oam_pipe,wire_length_um,391486
+oam_pipe,power_mw,63.4418
+oam_pipe,setup_slack_ns,0.060967
+oam_pipe,synth_cells,31720
+oam_pipe,timed_endpoints,62470
+oam_pipe,wire_length_um,389836
 oam_stamper,bench_beats_per_kcycle,1000
 oam_stamper,bench_cycles,25015
 oam_stamper,bench_latency_max_cycles,11
 oam_stamper,bench_latency_min_cycles,11
 oam_stamper,bench_traced_per_kcycle,500
-oam_stamper,cell_area_um2,1440.11
+oam_stamper,cell_area_um2,1448.29
 oam_stamper,core_area_um2,142820
 oam_stamper,die_area_um2,142969
 oam_stamper,excepted_endpoints,871
 oam_stamper,exceptions,20
-oam_stamper,hold_slack_ns,0.01467
+oam_stamper,hold_slack_ns,0.017784
 oam_stamper,latency_spread_cycles,0
 oam_stamper,max_delays_ns,14.9143
 oam_stamper,period_ns,6.4
-oam_stamper,power_mw,262.223
-oam_stamper,setup_slack_ns,0.031604
-oam_stamper,synth_cells,4554
-oam_stamper,timed_endpoints,18006
-oam_stamper,wire_length_um,193301
+oam_stamper,power_mw,262.077
+oam_stamper,setup_slack_ns,0.023587
+oam_stamper,synth_cells,4579
+oam_stamper,timed_endpoints,18052
+oam_stamper,wire_length_um,194674

@@ -1,7 +1,8 @@
 REPORTS ?= build/reports
 
 # PLL keep-out, supply and interface paths, from the top's sign-off run
-PLL_REPORT_RUN ?= r2
+# the report is headed with the commit it was built from unless a run name is given
+PLL_REPORT_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 PLL_REPORT_SIGNOFF ?= build/signoff/oam_stamper
 PLL_REPORT_DEF ?= build/top/final.def
 PLL_REPORT_KIT = $(FLOW_HOME)/platforms/asap7/lef
