@@ -16,7 +16,7 @@ set dbu [$block getDefUnits]
 set units {u_input u_parser u_record_builder u_realigner u_histogram u_regs}
 set classes {
   clock {^clkbuf_}
-  repair {^(input|output|hold|rebuffer|max_length|load_slew|wire)[0-9]+$|^scan_(in|out)_buffer_}
+  repair {^(input|output|hold|rebuffer|max_length|load_slew|wire)[0-9]+$|^scan_(in|out)_(leaf_)?buffer_}
   reset {^local_rst_n}
   scan {^scan_lockup_}
   logic {^_[0-9]+_$|^remap}

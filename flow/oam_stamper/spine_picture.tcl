@@ -17,7 +17,7 @@ set dbu [$block getDefUnits]
 set units {u_tod_counter u_time_fanout u_reg_bridge u_bus_fanout u_clock_reset}
 set classes {
   clock {^(clock_|clkbuf_)}
-  port {^(input|output)[0-9]+$|^(port_buffer|scan_out_buffer|scan_mode_select_buffer)}
+  port {^(input|output)[0-9]+$|^(port_buffer|scan_out_buffer|scan_out_leaf_buffer|scan_mode_select_buffer)}
   repair {^(hold|rebuffer|max_length|load_slew|wire)[0-9]+$}
   scan {^scan_lockup_}
   logic {^_[0-9]+_$|^remap}
