@@ -224,3 +224,75 @@ latency, the first beat at the fourteenth edge with ``FRAME_ERR`` counting from 
 and every pipe control output known from the fourth edge after the clock starts were
 checked as well. The edge numbers of the ``core_rst_n`` rows, the 3.7 ns chain and the
 5.5 ns time delivery chain are correct.
+
+ECO 1: programmable histogram bin scale
+=======================================
+
+The bin scale of release 1.1 was worked through before it was made, against the
+specification, the plan and the released design. The request was worded from these
+rows, and so was the plan's definition of the scaled bins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1-1
+     - A thirteenth bench run for the bin scale breaks the sign-off command's limit of
+       twelve runs, all of which are in use, and the twelve already take close to the
+       40 s that the command allows together, so neither ECO level could pass.
+     - high
+     - The new cases are in the existing ``histogram`` and ``core_reset`` runs, and the
+       runs stay under 40 s together.
+     - ``signoff run --only design,bench`` at ``oam_pipe_eco1`` and ``oam_stamper_eco1``
+       in ``make ci``
+     - fixed
+   * - E1-2
+     - CI checked only lock, design and bench at the partition's ECO level, so a
+       surviving mutant in the new logic (``bin_shift[2]`` stuck at 0, say) would stay
+       green until ``make signoff``.
+     - medium
+     - CI runs at each ECO level what it runs at the release levels: lock, design,
+       bench, mutants, coverage and the early constraint check.
+     - ``make ci`` (steps ``ci-pipe-eco1-function``, ``ci-top-eco1-function``,
+       ``ci-pipe-eco1-early``, ``ci-top-eco1-early``), record e1
+     - fixed
+   * - E1-3
+     - The fan-in cone of the bin register reaches back through the 32-bit delay select,
+       which also feeds the delay field. Copying the cone whole duplicates about 31
+       select cells, adds 31 loads to ``delay_negative``, and the repair that follows
+       resizes or moves start cells.
+     - medium
+     - The cone is cut wherever the routed netlist already carries a net of the patched
+       synthesis, and start cells are locked and left unsized during the ECO's repair.
+       The bin is taken from the delay register ``field_delay`` in the next cycle, so
+       the new cone does not pass through the select at all (record e1 gives the
+       timing that decided this).
+     - frozen figures of ``oam_pipe_eco1`` (cells added, removed, resized and moved),
+       record e1
+     - fixed
+   * - E1-4
+     - Bin 0 was given as below 2^(s+1) ns and the scaled bin as above it, so a delay of
+       exactly 2^(s+1) ns (256 ns at s = 7) fell in no bin, and that is the boundary
+       the bench must test.
+     - low
+     - Bin 0 is below 2^(s+1) ns and the scaled bin starts at 2^(s+1) ns.
+     - ``+test=histogram``: delays of 2^(s+1) - 1 and 2^(s+1) ns at every shift
+     - fixed
+
+These cases were also worked through and held. At s = 0 the bins are those of release
+1.0 (bin 0 for delays of 0 and 1 ns, bin 15 from 32,768 ns). At s = 7 the delays of 255,
+256, 2^22 - 1, 2^22 and 10^9 - 1 ns fall in bins 0, 1, 14, 15 and 15. A ``CTRL`` write
+changes the registers in the cycle that raises the register port's acknowledge, so a
+packet that reaches the north pins after that acknowledge is binned with the new shift.
+Every core reset returns the shift to 0, and a register-domain reset alone leaves it.
+The random ``CTRL`` write of ``+test=both_resets`` still passes with a nonzero shift. The
+frozen lists of both levels fit a change that adds and removes flops, scan links and
+clock sinks when these are named as exceptions. The added logic was estimated at well
+under the period and at a few hundred cells, within the partition's free area at 50%
+utilization.

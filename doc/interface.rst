@@ -209,7 +209,8 @@ writes, and every access is acknowledged. Unused bits read 0. The event counters
 Address                Name                     Access  Reset        Fields
 =====================  =======================  ======  ===========  ====================================================================
 0x000                  ``CTRL``                 rw      0x3          [0] ``stamp_en``, [1] ``hist_en``, [2] ``parity_invert``, under
-                                                                     which table writes store inverted parity for tests
+                                                                     which table writes store inverted parity for tests,
+                                                                     [6:4] ``bin_shift``, the scale of the delay bins
 0x001                  ``NODE_ID``              rw      0            [23:0] node ID short
 0x002                  ``NODE_ID_WIDE_HI``      rw      0            [23:0] node ID wide [55:32]
 0x003                  ``NODE_ID_WIDE_LO``      rw      0            node ID wide [31:0]
@@ -236,6 +237,8 @@ Address                Name                     Access  Reset        Fields
 =====================  =======================  ======  ===========  ====================================================================
 
 A write to ``HIST_CLEAR`` while a clear runs is acknowledged and has no further effect.
+Release 1.0 lacks ``bin_shift``, so its ``CTRL`` [6:4] read 0 and ignore writes, and its
+delay bins are those of ``bin_shift`` = 0.
 
 Pipe register bus
 -----------------

@@ -195,10 +195,16 @@ the SPI and its parity is good, and way 0 wins when both hit. A valid way whose 
 matches but whose parity is bad counts ``HIST_PARITY`` and skips the update. No hit in
 either way counts ``HIST_MISS``.
 
-The bin b is 0 for a transit delay below 2 ns and floor(log2(delay)) otherwise, at most
-15, so a delay of 32,768 ns or more falls into bin 15. Each of the 256 sets has 16
-saturating 32-bit counters. Bin b of a set is in SRAM ``u_count<b/4>``
-(``fakeram_256x128``) at the word address of the set, in bits
+Bins are log2 of the transit delay in nanoseconds, scaled by ``CTRL.bin_shift``. With
+``bin_shift`` = s (0 to 7), the bin b is 0 for a delay below 2^(s+1) ns and
+min(15, floor(log2(delay)) - s) at or above it. At the reset value s = 0, delays of 0 and
+1 ns fall into bin 0 and every delay of 32,768 ns or more into bin 15. At s = 7 bin 1
+starts at 256 ns and bin 15 at 2^22 ns (4,194,304 ns). Writing ``bin_shift`` does not
+clear the counters, so counts taken at two scales add up until software writes
+``HIST_CLEAR``.
+
+Each of the 256 sets has 16 saturating 32-bit counters. Bin b of a set is in SRAM
+``u_count<b/4>`` (``fakeram_256x128``) at the word address of the set, in bits
 ``[32*(b%4)+31 : 32*(b%4)]``. A counter stops at 0xFFFFFFFF.
 
 The data path hands each update to the histogram as a one-cycle pulse with the SPI and
@@ -267,7 +273,7 @@ Cycle    Stage
 5        option header decode, trace type and length checks
 6        record fields and transit delay
 7        record packing by trace type, insertion offset and shift amount registered and
-         copied for each 64-bit slice
+         copied for each 64-bit slice, and the delay's bin at the scale of ``bin_shift``
 8 to 9   realigner, word shift then byte merge
 10       output registers to the top's south pins
 =======  ============================================================================
@@ -751,11 +757,15 @@ Run                         Content
                             and behind mixed-length TLVs, later options, malformed, unsupported and
                             overflow options, the update condition
 ``+test=histogram``         table loads, counts past 2 in one bin, ``HIST_CLEAR`` and the forwarding
-                            register, back-to-back traced packets on one SRAM, software against updates
+                            register, back-to-back traced packets on one SRAM, software against updates,
+                            every bin shift s on both sides of its lowest and highest bin boundary, at
+                            2^s - 1 ns and at the largest delay, and ``bin_shift`` written in a stream
+                            of traced packets
 ``+test=framing``           gaps, stray beats, ``sop`` inside a packet, the spill beat with and without
                             its idle cycle
 ``+test=time``              time-of-day increment, load and adjustment against packets in flight
-``+test=core_reset``        ``core_rst_n`` alone in mid-traffic and an access in the first cycle after it
+``+test=core_reset``        ``core_rst_n`` alone in mid-traffic and an access in the first cycle after it,
+                            with ``bin_shift`` back at 0 after every core reset
 ``+test=reg_reset``         ``reg_rst_n`` alone in mid-traffic and in a pipe read, with the core domain,
                             its traffic and its configuration carried through, and an access in the first
                             cycle after it
