@@ -12,6 +12,21 @@ Measured figures carry the name of the run that produced them, which ``runs/`` r
 Figures that rest on the abstract SRAM or PLL views are estimates and are marked so.
 
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds ``CTRL.bin_shift`` ([6:4] of each
+pipe's ``CTRL``, reset 0) to scale the histogram's delay bins. Release 1.0 lacks the
+field: its ``CTRL`` [6:4] read 0 and ignore writes, and its bins are those of
+``bin_shift`` = 0. The ports, pins, outline, timing budgets and the top's layout are
+those of release 1.0, and only the inside of the four partitions changed. The views of
+release 1.1 are in ``build/pipe_eco1`` and ``build/top_eco1``, made by ``make`` with
+the same names as release 1.0's. Two scan chains of each partition changed with the
+ECO, and the table under Scan interface gives both releases. Software that relies on
+the bins of release 1.0 leaves ``bin_shift`` at 0. A write of ``bin_shift`` does not
+clear the counters, so software writes ``HIST_CLEAR`` after a change of scale.
+
+
 Placement and ports
 ===================
 
@@ -230,20 +245,24 @@ chain passes from one clock leaf to the next. A lockup latch adds no shift cycle
 reset synchronizers are on no chain.
 
 The lengths below come from the shift simulation through every chain of the final
-netlists (``make scan-shift``, run v1.0). Each partition holds 9,937 scan flops and the
-spine 1,495.
+netlists (``make scan-shift``, run v1.0, and ``make eco1-step-scan-shift``, run e1). Each
+partition holds 9,937 scan flops in release 1.0 and 9,936 in release 1.1, and the spine
+1,495.
 
-===============================  ==========================  =====  =============
-Chains                           ``scan_in``, ``scan_out``   Flops  Polarity
-===============================  ==========================  =====  =============
-pipe k, chains 0 to 6            bits 8k to 8k+6             1,243  inverting
-pipe k, chain 7                  bit 8k+7                    1,236  non-inverting
-spine, chains 32 to 34           bits 32 to 34               374    non-inverting
-spine, chain 35                  bit 35                      373    inverting
-===============================  ==========================  =====  =============
+===============================  ==============================  ===========  ===========  ======================================
+Chains                           ``scan_in``, ``scan_out``       Flops (1.0)  Flops (1.1)  Polarity
+===============================  ==============================  ===========  ===========  ======================================
+pipe k, chains 0, 1, 4 to 6      bits 8k, 8k+1, 8k+4 to 8k+6     1,243        1,243        inverting
+pipe k, chain 2                  bit 8k+2                        1,243        1,241        inverting
+pipe k, chain 3                  bit 8k+3                        1,243        1,244        inverting in 1.0, non-inverting in 1.1
+pipe k, chain 7                  bit 8k+7                        1,236        1,236        non-inverting
+spine, chains 32 to 34           bits 32 to 34                   374          374          non-inverting
+spine, chain 35                  bit 35                          373          373          inverting
+===============================  ==============================  ===========  ===========  ======================================
 
 An inverting chain delivers the complement of the bit that was shifted in. The longest
-chain has 1,243 flops, so one load takes 1,243 ``scan_clk`` cycles, 12.43 us at 100 MHz,
+chain has 1,243 flops in release 1.0 and 1,244 in release 1.1, so one load takes 1,243
+or 1,244 ``scan_clk`` cycles, about 12.4 us at 100 MHz,
 and unloads the previous pattern at the same time. After a shift session ``scan_mode``
 returns to 0 while both resets are asserted, because the shifted contents are not a valid
 state.
