@@ -33,11 +33,14 @@ include tools/equiv.mk
 all: handoff eco1-handoff
 
 # continuous integration
-# Steps run side by side in waves; a later wave needs what an earlier one built.
+# Steps run side by side in waves; a later wave needs what an earlier one built. The two
+# early checks of the tops share the top's synthesis, which the first may redo, so they
+# run one after the other.
 CI_WAVE_1 := ci-lock ci-pipe-function ci-top-function ci-pipe-eco1-function ci-top-eco1-function ci-pipe-place
 CI_WAVE_2 := ci-pipe-equiv ci-pipe-early ci-floorplan ci-pipe-eco1-early
-CI_WAVE_3 := ci-top-early ci-top-eco1-early
-CI_STEPS := $(CI_WAVE_1) $(CI_WAVE_2) $(CI_WAVE_3)
+CI_WAVE_3 := ci-top-early
+CI_WAVE_4 := ci-top-eco1-early
+CI_STEPS := $(CI_WAVE_1) $(CI_WAVE_2) $(CI_WAVE_3) $(CI_WAVE_4)
 CI_JOBS ?= 6
 .PHONY: ci $(CI_STEPS) ci-force
 ci:
@@ -46,7 +49,8 @@ ci:
 	@$(MAKE) --no-print-directory eco1-src > build/ci/eco1-src.log 2>&1 || { tail -n 25 build/ci/eco1-src.log; exit 1; }
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(foreach step,$(CI_WAVE_1),build/ci/$(step).result) SIGNOFF_CORES=3
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(foreach step,$(CI_WAVE_2),build/ci/$(step).result) SIGNOFF_CORES=4
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(foreach step,$(CI_WAVE_3),build/ci/$(step).result) SIGNOFF_CORES=7
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(foreach step,$(CI_WAVE_3),build/ci/$(step).result) SIGNOFF_CORES=8
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(foreach step,$(CI_WAVE_4),build/ci/$(step).result) SIGNOFF_CORES=8
 	@date +'CI end %T'
 	@passed=$$(grep -l '^PASS' build/ci/*.result | wc -l); failed=$$(grep -L '^PASS' build/ci/*.result | wc -l); \
 		missing=$$(for step in $(CI_STEPS); do [ -f build/ci/$$step.result ] || echo $$step; done); \
