@@ -24,6 +24,10 @@ t3b   both levels                    make signoff, PASS    +46.0 ps   0         
 t3c   oam_stamper, spine aim +17 ps  whole sign-off        +37.8 ps   0           +10.7 ps       0         0                      2,012 um2 spine cells   t3
 t4    both levels, reset stage       make signoff          +31.6 ps   0           +14.7 ps (FF)  0         0                      6,265 um2 partition     h1, r3
 v1.0  both levels, release 1.0       make signoff, PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,238 um2 partition     f2, v1
+e1a   oam_pipe_eco1, first form      ECO cones routed      -341.8 ps  -1,269 ps   +10.7 ps (FF)  0         0                      128 cells copied        e1
+e1b   oam_pipe_eco1, final form      whole sign-off, PASS  +60.9 ps   0           +10.4 ps (FF)  0         0                      200 added, 64 removed   e1
+e1c   oam_stamper_eco1               whole sign-off        +23.6 ps   0           +17.8 ps (FF)  0         0                      top unchanged           e1
+v1.1  four levels, release 1.1       2 of 4 levels PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     e1
 ====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,
@@ -31,7 +35,8 @@ Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.
 ``t2-top-route.rst``, ``t3-top-signoff.rst``, ``f1-rtl-freeze.rst``, ``r2-pll.rst``,
 ``o1-clock-offset.rst``, ``h1-hold-repair.rst``, ``r3-reset-stage.rst``,
 ``s1-spine-placement.rst``, ``m2-mutants.rst``, ``k1-faults.rst``,
-``f2-forwarded-slot-read.rst``, ``m3-access-lane-proof.rst`` and ``v1-release.rst``. Sign-off figures
+``f2-forwarded-slot-read.rst``, ``m3-access-lane-proof.rst``, ``v1-release.rst`` and
+``e1-eco1.rst``. Sign-off figures
 are in ``signoff.csv``, written by the sign-off command with ``--record``. ``reports/``
 holds the output of the release runs of the sign-off command at both levels, the line of
 own steps of ``make signoff`` and ``make pll-report``'s report, copied from run v1.0.
