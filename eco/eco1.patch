@@ -181,7 +181,28 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
    endfunction
  
    function automatic bit trace_bit(bit [23:0] trace_type, int n);
-@@ -343,8 +343,17 @@
+@@ -195,6 +195,11 @@
+     function bit [7:0] at(int n);
+       return n < bytes.size() ? bytes[n] : 8'h00;
+     endfunction
++
++    // the unused bytes of the last beat are no part of the packet and read as zero
++    function bit [7:0] held(int n);
++      return n < length ? at(n) : 8'h00;
++    endfunction
+   endclass
+ 
+   // time of day, known from a snapshot whose core cycle lies in a window
+@@ -295,7 +300,7 @@
+ 
+       position = 22;
+       while (position < WINDOW_BYTES) begin
+-        if ({p.at(position + 2), p.at(position), p.at(position + 1)} == match) begin
++        if ({p.held(position + 2), p.held(position), p.held(position + 1)} == match) begin
+           if (start < 0)
+             start = position;
+           else
+@@ -343,8 +348,17 @@
      longint unsigned miss_or_drop;
      longint unsigned loose_drop;
      longint last_performed[4];
@@ -199,7 +220,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      function new();
        reset();
      endfunction
-@@ -361,16 +370,20 @@
+@@ -361,16 +375,20 @@
        miss_or_drop = 0;
        loose_drop = 0;
        table_ready = 0;
@@ -223,7 +244,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      endfunction
  
      function void write_entry(int way, int index, bit [31:0] value, bit invert);
-@@ -399,12 +412,20 @@
+@@ -399,12 +417,20 @@
        return parity_fault ? 2 : 0;
      endfunction
  
@@ -249,7 +270,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
          miss_or_drop++;
          return;
        end
-@@ -413,7 +434,6 @@
+@@ -413,7 +439,6 @@
          drop++;
          return;
        end
@@ -257,7 +278,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
        if (found == 0) begin
          if (clear_state == 2)
            miss_or_drop++;
-@@ -425,6 +445,13 @@
+@@ -425,6 +450,13 @@
          parity++;
          return;
        end
@@ -271,7 +292,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
        memory = bin / 4;
        if (clear_state == 2) begin
          if (expected(set, bin) + possible(set, bin) < COUNTER_MAX)
-@@ -436,11 +463,57 @@
+@@ -436,11 +468,57 @@
          drop++;
          return;
        end
@@ -329,7 +350,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      // a counter word written into the memory model, bypassing the pipe
      function void preload(int set, int bin, bit [31:0] value);
        count[set * 16 + bin] = value;
-@@ -458,6 +531,10 @@
+@@ -458,6 +536,10 @@
        return maybe.exists(set * 16 + bin) ? maybe[set * 16 + bin] : 0;
      endfunction
  
@@ -340,7 +361,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      function longint unsigned floor_of(int set, int bin);
        return settled.exists(set * 16 + bin) ? settled[set * 16 + bin] : 0;
      endfunction
-@@ -468,10 +545,26 @@
+@@ -468,10 +550,26 @@
      longint unsigned value;
    } count_event_t;
  
@@ -368,7 +389,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      bit [23:0] node_id;
      bit [23:0] node_wide_hi;
      bit [31:0] node_wide_lo;
-@@ -498,6 +591,14 @@
+@@ -498,6 +596,14 @@
      longint clear_to;
      longint clear_loose_to;
  
@@ -383,7 +404,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      expect_t expected[longint];
      int probes_open;
      packet probe_packet[int];
-@@ -516,7 +617,11 @@
+@@ -516,7 +622,11 @@
  
      // first_taken is the first cycle whose input beat the pipe can take after its reset
      function void reset(longint first_taken);
@@ -396,7 +417,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
        node_id = 0;
        node_wide_hi = 0;
        node_wide_lo = 0;
-@@ -556,7 +661,7 @@
+@@ -556,7 +666,7 @@
  
      function void write_register(int address, bit [31:0] value);
        case (address)
@@ -405,7 +426,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
          REG_NODE_ID: node_id = value[23:0];
          REG_NODE_ID_WIDE_HI: node_wide_hi = value[23:0];
          REG_NODE_ID_WIDE_LO: node_wide_lo = value;
-@@ -596,6 +701,48 @@
+@@ -596,6 +706,48 @@
        return 1;
      endfunction
  
@@ -454,7 +475,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
      // record bytes, and which of them carry time
      function void build_record(packet p, parse_result r, longint sop_cycle, bit time_known, tod_t now,
                                 ref bit [7:0] record[$], ref bit time_byte[$]);
-@@ -639,6 +786,7 @@
+@@ -639,6 +791,7 @@
  
      // in_* of one core cycle, as the bench drives it
      function void accept(longint cycle, beat_t in, packet p);
@@ -462,7 +483,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
        if (ignore_inputs || cycle < take_from)
          return;
        if (waiting_eop_next) begin
-@@ -719,6 +867,9 @@
+@@ -719,6 +872,9 @@
        int probe;
        packet p;
        longint sop_cycle;
@@ -472,7 +493,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
        p = current;
        sop_cycle = open_sop;
        r = new();
-@@ -764,12 +915,14 @@
+@@ -764,12 +920,14 @@
            probe_cycle[probe] = sop_cycle;
            probes_open++;
          end
@@ -492,7 +513,7 @@ diff -ruN a/tb/oam_ref_pkg.sv b/tb/oam_ref_pkg.sv
          end
        end
  
-@@ -779,6 +932,10 @@
+@@ -779,6 +937,10 @@
        spill_drop = out_beats > in_beats && !next_idle;
        if (spill_drop)
          count(REG_SPILL_DROP, cycle);
@@ -560,7 +581,116 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
        end
      reg_read(pipe_address(p, REG_HIST_MISS), miss);
      reg_read(pipe_address(p, REG_HIST_DROP), drop);
-@@ -1384,6 +1394,105 @@
+@@ -1163,6 +1173,7 @@
+     long_tlvs();
+     tlv_chains();
+     cut_options();
++    keys_past_end();
+     for (int q = 0; q < 4; q++)
+       tx.random_mix(q, 10);
+   endtask
+@@ -1245,9 +1256,75 @@
+           o.option_class = ~o.option_class;
+         tx.offer_plan(p, o);
+       end
++
++    // A one-beat packet whose option header runs past its end, followed without the idle
++    // cycle by a packet of two beats. Nothing grows, so the first is still malformed.
++    for (int p = 0; p < 4; p++)
++      for (int n = 0; n < 4; n++) begin
++        option_plan o;
++        packet pk;
++        int start;
++        start = 22 + 4 * $urandom_range(9);
++        o = tx.plan_for(p, 0, 8);
++        o.lead.delete();
++        if (start > 22)
++          o.lead.push_back(start - 26);
++        o.length = start + 4 + $urandom_range(7);
++        if (o.length > 64)
++          o.length = 64;
++        pk = tx.build(o, p);
++        pk.meta[63:32] = tx.ingress_for(tx.random_delay(), tx.plan[p].size());
++        tx.send(p, pk, 0);
++        tx.offer(p, tx.untraced(p, 65 + $urandom_range(63)));
++      end
+     drain();
+   endtask
+ 
++  // TLV chains that end where the packet ends, with the next start at the end or one or two
++  // bytes before it, and the match value carried on into the unused bytes of the last beat.
++  // Unused bytes are no part of the packet, so none of these packets has an option. Each
++  // match value is used only where one of its nonzero bytes falls past the end.
++  task automatic keys_past_end();
++    bit [23:0] saved[4];
++    bit [23:0] values[3];
++    values = '{MATCH_RESET, 24'h00AB00, 24'h0000CD};
++    for (int p = 0; p < 4; p++)
++      saved[p] = model[p].match;
++    foreach (values[v]) begin
++      bit [7:0] key[3];
++      key = '{values[v][15:8], values[v][7:0], values[v][23:16]};
++      for (int p = 0; p < 4; p++)
++        pipe_write(p, REG_MATCH, values[v]);
++      for (int p = 0; p < 4; p++)
++        for (int start = 22; start <= 126; start += 4)
++          for (int held_bytes = 0; held_bytes < 3; held_bytes++) begin
++            option_plan o;
++            packet pk;
++            bit beyond;
++            beyond = 0;
++            for (int k = held_bytes; k < 3; k++)
++              if (key[k] != 0)
++                beyond = 1;
++            if (!beyond)
++              continue;
++            o = tx.plan_for(p, start + held_bytes, 8);
++            o.option = 0;
++            o.lead.delete();
++            if (start > 22)
++              o.lead.push_back(start - 26);
++            pk = tx.build(o, p);
++            for (int k = 0; k < 4; k++)
++              if (start + k < pk.bytes.size())
++                pk.bytes[start + k] = k < 3 ? key[k] : 8'h08;
++            pk.meta[63:32] = tx.ingress_for(tx.random_delay(), tx.plan[p].size());
++            tx.offer(p, pk);
++          end
++      drain();
++    end
++    for (int p = 0; p < 4; p++)
++      pipe_write(p, REG_MATCH, saved[p]);
++  endtask
++
+   // chains of short TLVs up to an option anywhere in the window, some with keys one bit
+   // away from the match value, under a random match value and then its complement
+   task automatic tlv_chains();
+@@ -1297,17 +1374,22 @@
+ 
+   // TLVs that jump far ahead, over values that look like the option. The first of each group
+   // lands the option on the last start in the window (byte 126), and the second from the
+-  // second beat lands exactly one beat beyond it
++  // second beat lands exactly one beat beyond it. The last four, from the second beat, land
++  // 4, 8, 16 and 32 bytes beyond byte 126, over a look-alike of the option at byte 126.
+   task automatic long_tlvs();
+     for (int p = 0; p < 4; p++)
+       for (int first = 0; first <= 96; first += 4)
+-        for (int n = 0; n < 3; n++) begin
++        for (int n = 0; n < 7; n++) begin
+           int lead[$];
+           int length;
++          if (n >= 3 && first < 40)
++            continue;
+           if (n == 0)
+             length = 100 - first;
+           else if (n == 1 && first >= 40)
+             length = 164 - first;
++          else if (n >= 3)
++            length = 100 - first + (4 << (n - 3));
+           else
+             length = 64 + 4 * $urandom_range(15);
+           if (first == 0)
+@@ -1384,6 +1466,172 @@
      end
    endtask
  
@@ -663,14 +793,90 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
 +    end
 +  endtask
 +
++  // Table reads against a stream of lookups, one traced packet every two cycles. Every read
++  // finds a free table slot within two cycles, so none may displace an update.
++  task automatic table_reads_in_traffic();
++    localparam int PACKETS = 400;
++    bit [31:0] drops[4];
++    longint stream_end;
++    for (int p = 0; p < 4; p++)
++      reg_read(pipe_address(p, REG_HIST_DROP), drops[p]);
++    for (int p = 0; p < 4; p++)
++      for (int n = 0; n < PACKETS; n++)
++        tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, 2), tx.delay_in_bin(9)), 1);
++    stream_end = cycle + 2 * PACKETS;
++    core_cycles(20);
++    for (int n = 0; n < 16; n++) begin
++      // the reads arrive in both phases of the stream
++      repeat (n % 3)
++        reg_edge();
++      pipe_check(n % 4, REG_TABLE + 'h100 * (n / 4 % 2) + spi_index(tx.spi_for(n % 4, n / 4)));
++    end
++    if (access_ack_cycle > stream_end)
++      fail("the table reads ended after the stream of lookups");
++    drain();
++    for (int p = 0; p < 4; p++) begin
++      check_read(pipe_address(p, REG_HIST_DROP), drops[p], $sformatf("pipe %0d HIST_DROP after table reads in traffic", p));
++      check_read(pipe_address(p, REG_HIST + 16 * (16 * p + 2) + 9), 32'(model[p].hist.expected(16 * p + 2, 9)),
++                 $sformatf("pipe %0d counter of the lookups that met table reads", p));
++    end
++  endtask
++
++  // Clears started in different cycles, each after a nonzero word was loaded into the first
++  // and the last address of every counter memory, which must read zero once the clear ends
++  localparam int LAST_SET = 255;
++
++  task automatic clear_edges();
++    for (int round = 0; round < 3; round++) begin
++      bit [31:0] busy;
++      int polls;
++      drain();
++      for (int word = 0; word < 2; word++) begin
++        fakeram_256x128_preload::address = word == 0 ? 8'd0 : 8'(LAST_SET);
++        fakeram_256x128_preload::word = {4{32'h0001_0001 + 32'(round)}};
++        fakeram_256x128_preload::requests++;
++        core_cycles(2);
++      end
++      for (int p = 0; p < 4; p++) begin
++        repeat (round + p)
++          reg_edge();
++        reg_write(pipe_address(p, REG_HIST_CLEAR), 32'h1);
++        model[p].hist.clear_counts();
++      end
++      for (int p = 0; p < 4; p++) begin
++        polls = 0;
++        do begin
++          reg_read(pipe_address(p, REG_HIST_CLEAR), busy);
++          polls++;
++        end while (busy !== 0 && polls < 100);
++        if (busy !== 0)
++          fail($sformatf("pipe %0d: HIST_CLEAR stays busy in clear %0d", p, round));
++      end
++      for (int p = 0; p < 4; p++) begin
++        check_read(pipe_address(p, REG_HIST + 5 * round), 0, $sformatf("pipe %0d first word after clear %0d", p, round));
++        check_read(pipe_address(p, REG_HIST + 16 * LAST_SET + 15 - 5 * round), 0,
++                   $sformatf("pipe %0d last word after clear %0d", p, round));
++      end
++    end
++  endtask
++
    task automatic test_histogram();
      configure_pipes();
      anchor_time();
-@@ -1518,6 +1627,13 @@
+@@ -1475,6 +1723,7 @@
+         tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, n % 2), 5000 + 1000 * n), 1);
+       drain();
+     end
++    clear_edges();
+ 
+     // missing idle cycles on every counter memory of every pipe
+     for (int p = 0; p < 4; p++)
+@@ -1518,6 +1767,14 @@
          tx.send(p, tx.short_traced(p, 8, 0, tx.spi_for(p, n % 3), 64 + $urandom_range(191)), 1);
      for (int n = 0; n < 8; n++)
        read_in_traffic(n % 4, REG_HIST + 16 * (16 * (n % 4) + 3 + n / 4) + 6 + $urandom_range(1));
 +    drain();
++    table_reads_in_traffic();
 +
 +    // bin shift
 +    for (int p = 1; p <= 2; p++)
@@ -680,7 +886,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
    endtask
  
    task automatic test_framing();
-@@ -1686,6 +1802,8 @@
+@@ -1686,6 +1943,8 @@
      bit [31:0] value;
      bit acked;
      configure_pipes();
@@ -689,7 +895,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
      anchor_time();
      for (int p = 0; p < 4; p++)
        tx.random_mix(p, 40);
-@@ -1721,10 +1839,19 @@
+@@ -1721,10 +1980,19 @@
      spine_write(REG_STATUS, 32'h100);
      rejected_model = 0;
      wait_core_ready();
@@ -710,7 +916,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
      for (int p = 0; p < 4; p++)
        tx.random_mix(p, 15);
      drain();
-@@ -1787,6 +1914,7 @@
+@@ -1787,6 +2055,7 @@
      longint taken;
      string what;
  
@@ -718,7 +924,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
      padding = $urandom_range(34);
      for (int p = 0; p < 4; p++)
        while (tx.plan[p].size() < 30 + padding)
-@@ -1884,6 +2012,7 @@
+@@ -1884,6 +2153,7 @@
        rejected_model = 0;
      end
      wait_core_ready();
@@ -726,7 +932,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
      drain();
    endtask
  
-@@ -1894,6 +2023,8 @@
+@@ -1894,6 +2164,8 @@
      longint cycle_at_reset;
      configure_pipes();
      pipe_write(2, REG_MATCH, 24'h02ABCD);
@@ -735,7 +941,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
      spine_write(REG_SET_SEC_LO, $urandom);
      spine_write(REG_SET_NS, 32'd123_456_789);
      spine_write(REG_ADJ_NS, 32'(-5_000));
-@@ -2174,6 +2305,7 @@
+@@ -2174,6 +2446,7 @@
      bit [31:0] value;
      bit acked;
      configure_pipes();
@@ -743,7 +949,7 @@ diff -ruN a/tb/oam_stamper_tb.sv b/tb/oam_stamper_tb.sv
      anchor_time();
  
      // software turns the PLL off in mid-traffic, and it stays off
-@@ -2195,6 +2327,7 @@
+@@ -2195,6 +2468,7 @@
      wait_core_ready();
      spine_write(REG_STATUS, 32'h100);
      status_check(32'h001, "status after relock");

@@ -130,10 +130,9 @@ Failed or unchecked
   ``+test=framing``). Draws with ``--seed`` 2 to 4 at the partition reached it: 94 and
   101 (the ``bin_shift`` write enable, caught by ``reg_reset`` and ``pll``) and 31
   (``bin_shift[1]`` stuck at 1 in the bin index, caught by ``framing``). They also left
-  three survivors in release logic that the ECO does not touch: ``clear_addr[4]`` in
-  the drained branch of the histogram's clear (95, seed 2), the reset of the
-  realigner's ``stage_valid`` (102, seed 2) and ``update_enter`` in the histogram's
-  ``table_grant`` (3, seed 3). They have no better test yet.
+  eight survivors in release logic that the ECO does not touch, two of seed 2, one of
+  seed 3 and five of seed 4. Six are caught by checks added to the patched bench since,
+  and two change no output that the specification allows to differ (record m4).
 - Faults planted by hand in a copy of the first form of the patched RTL were caught by
   the bench: the shift not reset by a core reset, a stuck shift bit, no read-back at
   ``CTRL`` [6:4], a missing clamp, and a shift that acts 24 cycles late (the stream check
