@@ -7,28 +7,29 @@ propagated clocks with extracted parasitics after routing. The shift mode had ov
 setup slack in every run. Overflow is that of the global router, DRC the router's count.
 Each record gives the paths, the cause and the fix.
 
-====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
-Run   Level                          Stage reached         Setup WNS  Setup TNS   Hold WNS       Overflow  DRC                    Area                    Record
-====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
-p1a   oam_pipe, 100 x 230 um         placement             +17.5 ps   0           +20.5 ps                                        6,070 um2 cells, 55.9%  p1
-p1b   oam_pipe, 114.9 x 230 um       placement             -11.5 ps   -21.0 ps    +19.9 ps                                        6,059 um2 cells, 48.4%  p1
-p2a   oam_pipe, 114.9 x 230 um       routed, GDS, views    +26.1 ps   0           +10.2 ps (FF)  0         0                      39,534 cells, 49.7%     p2
-p2b   oam_pipe, 114.9 x 230 um       routed, GDS, views    +39.1 ps   0           +8.1 ps (FF)   0         0                      39,610 cells, 49.8%     p2
-p3    oam_pipe, 114.9 x 230 um       whole sign-off, PASS  +45.8 ps   0           +8.9 ps        0         0                      6,317 um2 cells, 49.8%  p3
-t1a   oam_stamper, 490.5 x 260.2 um  placement             -553.6 ps  -47,829 ps  -462 ps                                         5,764 spine cells       t1
-t1b   oam_stamper, 549.6 x 260.3 um  placement             +64.3 ps   0           -6.0 ps                                         5,904 spine cells       t1
-t2a   oam_stamper, 549.6 x 260.3 um  routed, GDS           -26.7 ps   -161 ps     +17.7 ps (FF)  0         62                     195,720 um of wire      t2
-t2b   oam_stamper, 549.6 x 260.3 um  routed, GDS           +25.5 ps   0           +13.7 ps       0         0 (2,192 at sign-off)  198,820 um of wire      t2
-t3a   oam_stamper, 549.6 x 260.3 um  whole sign-off        +46.0 ps   0           +16.0 ps       0         0                      196,615 um of wire      t3
-t3b   both levels                    make signoff, PASS    +46.0 ps   0           +16.0 ps       0         0                      1,831 um2 spine cells   t3
-t3c   oam_stamper, spine aim +17 ps  whole sign-off        +37.8 ps   0           +10.7 ps       0         0                      2,012 um2 spine cells   t3
-t4    both levels, reset stage       make signoff          +31.6 ps   0           +14.7 ps (FF)  0         0                      6,265 um2 partition     h1, r3
-v1.0  both levels, release 1.0       make signoff, PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,238 um2 partition     f2, v1
-e1a   oam_pipe_eco1, first form      ECO cones routed      -341.8 ps  -1,269 ps   +10.7 ps (FF)  0         0                      128 cells copied        e1
-e1b   oam_pipe_eco1, final form      whole sign-off, PASS  +60.9 ps   0           +10.4 ps (FF)  0         0                      200 added, 64 removed   e1
-e1c   oam_stamper_eco1               whole sign-off        +23.6 ps   0           +17.8 ps (FF)  0         0                      top unchanged           e1
-v1.1  four levels, release 1.1       2 of 4 levels PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     e1
-====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
+=====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
+Run    Level                          Stage reached         Setup WNS  Setup TNS   Hold WNS       Overflow  DRC                    Area                    Record
+=====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
+p1a    oam_pipe, 100 x 230 um         placement             +17.5 ps   0           +20.5 ps                                        6,070 um2 cells, 55.9%  p1
+p1b    oam_pipe, 114.9 x 230 um       placement             -11.5 ps   -21.0 ps    +19.9 ps                                        6,059 um2 cells, 48.4%  p1
+p2a    oam_pipe, 114.9 x 230 um       routed, GDS, views    +26.1 ps   0           +10.2 ps (FF)  0         0                      39,534 cells, 49.7%     p2
+p2b    oam_pipe, 114.9 x 230 um       routed, GDS, views    +39.1 ps   0           +8.1 ps (FF)   0         0                      39,610 cells, 49.8%     p2
+p3     oam_pipe, 114.9 x 230 um       whole sign-off, PASS  +45.8 ps   0           +8.9 ps        0         0                      6,317 um2 cells, 49.8%  p3
+t1a    oam_stamper, 490.5 x 260.2 um  placement             -553.6 ps  -47,829 ps  -462 ps                                         5,764 spine cells       t1
+t1b    oam_stamper, 549.6 x 260.3 um  placement             +64.3 ps   0           -6.0 ps                                         5,904 spine cells       t1
+t2a    oam_stamper, 549.6 x 260.3 um  routed, GDS           -26.7 ps   -161 ps     +17.7 ps (FF)  0         62                     195,720 um of wire      t2
+t2b    oam_stamper, 549.6 x 260.3 um  routed, GDS           +25.5 ps   0           +13.7 ps       0         0 (2,192 at sign-off)  198,820 um of wire      t2
+t3a    oam_stamper, 549.6 x 260.3 um  whole sign-off        +46.0 ps   0           +16.0 ps       0         0                      196,615 um of wire      t3
+t3b    both levels                    make signoff, PASS    +46.0 ps   0           +16.0 ps       0         0                      1,831 um2 spine cells   t3
+t3c    oam_stamper, spine aim +17 ps  whole sign-off        +37.8 ps   0           +10.7 ps       0         0                      2,012 um2 spine cells   t3
+t4     both levels, reset stage       make signoff          +31.6 ps   0           +14.7 ps (FF)  0         0                      6,265 um2 partition     h1, r3
+v1.0   both levels, release 1.0       make signoff, PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,238 um2 partition     f2, v1
+e1a    oam_pipe_eco1, first form      ECO cones routed      -341.8 ps  -1,269 ps   +10.7 ps (FF)  0         0                      128 cells copied        e1
+e1b    oam_pipe_eco1, final form      whole sign-off, PASS  +60.9 ps   0           +10.4 ps (FF)  0         0                      200 added, 64 removed   e1
+e1c    oam_stamper_eco1               whole sign-off        +23.6 ps   0           +17.8 ps (FF)  0         0                      top unchanged           e1
+v1.1   four levels, release 1.1       2 of 4 levels PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     e1
+v1.1b  four levels, release 1.1       3 PASS, 1 OPEN        +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     v11
+=====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,
 ``b1-first-bench.rst``, ``m1-mutants.rst``, ``p3-partition-signoff.rst``,
@@ -36,7 +37,9 @@ Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.
 ``o1-clock-offset.rst``, ``h1-hold-repair.rst``, ``r3-reset-stage.rst``,
 ``s1-spine-placement.rst``, ``m2-mutants.rst``, ``k1-faults.rst``,
 ``f2-forwarded-slot-read.rst``, ``m3-access-lane-proof.rst``, ``v1-release.rst``,
-``e1-eco1.rst`` and ``m4-eco1-survivors.rst``. Sign-off figures
+``e1-eco1.rst``, ``m4-eco1-survivors.rst`` and ``v11-release.rst``. Sign-off figures
 are in ``signoff.csv``, written by the sign-off command with ``--record``. ``reports/``
 holds the output of the release runs of the sign-off command at both levels, the line of
-own steps of ``make signoff`` and ``make pll-report``'s report, copied from run v1.0.
+own steps of ``make signoff`` and ``make pll-report``'s report, copied from run v1.0, and
+``reports/v1.1b/`` the output of the four record runs, the release runs of the ECO levels
+and the own steps of run v1.1b.
