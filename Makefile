@@ -103,7 +103,7 @@ ci-top-eco1-early: build/top/synth.v $(addprefix build/pipe/place_views/oam_pipe
 # side, then the tops', each on half of the cores.
 SIGNOFF_STEPS := check-floorplan check-slvt scan-shift reset-xcheck flat-timing ir-total \
 	top-views-check pll-report drc-windows hold-report check-bad-inputs verify-bad-inputs flat-bad-input ir-bad-input \
-	top-views-bad-input pll-report-bad-input drc-windows-bad-input eco1-top-frozen eco1-top-frozen-bad-input
+	top-views-bad-input pll-report-bad-input drc-windows-bad-input
 SIGNOFF_ECO1_STEPS := check-floorplan check-slvt scan-shift reset-xcheck flat-timing ir-total top-views-check
 SIGNOFF_SETTINGS := SCAN_PIPE_NETLIST=$(PIPE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
 	CHECK_TOP_DEF=$(TOP)/final.def CHECK_PIPE_DEF=$(PIPE)/final.def

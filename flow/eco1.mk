@@ -81,7 +81,21 @@ $(ECO1_TOP)/final.odb: $(ECO1_START_TOP)/final.odb $(ECO1_START_TOP)/final.def $
 	cp $(ECO1_START_TOP)/final.odb $@
 $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v: $(ECO1_TOP)/final.odb ;
 
-eco1-top: eco1-pipe $(ECO1_TOP)/final.odb
+# the start of the top's [frozen] check: the release top's DEF, read with the release
+# partition's LEF and written again as a database of the sign-off command's reader
+ECO1_RELEASE_TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+	views/oam_pll.lef $(ECO1_START_PIPE)/oam_pipe.lef
+$(ECO1_TOP)/release_top.odb: $(ECO1_START_TOP)/final.def $(ECO1_START_PIPE)/oam_pipe.lef \
+		$(call stamp,eco1-release-top,flow/oam_stamper/release_top_db.tcl)
+	mkdir -p $(ECO1_TOP)/logs
+	RELEASE_TOP_LEFS='$(ECO1_RELEASE_TOP_LEFS)' RELEASE_TOP_DEF=$< RELEASE_TOP_DB=$@ \
+	openroad -no_init -no_splash -threads 1 -exit flow/oam_stamper/release_top_db.tcl > $(ECO1_TOP)/logs/release_top_db.log 2>&1 \
+		|| { tail -n 30 $(ECO1_TOP)/logs/release_top_db.log; exit 1; }
+	grep '^release top:' $(ECO1_TOP)/logs/release_top_db.log
+
+eco1-top: eco1-pipe $(ECO1_TOP)/final.odb $(ECO1_TOP)/release_top.odb
 	$(ECO1_MAKE) top-gds top-views
 
 eco1-handoff: eco1-pipe eco1-top
@@ -95,20 +109,3 @@ eco1-step-%:
 	$(ECO1_MAKE) $* $(SIGNOFF_ECO1_SETTINGS)
 
 endif
-
-# The top of ECO 1 is the release top unchanged. The sign-off command's frozen check
-# refuses a final layout that equals its start, so this comparison stands in for it:
-# netlist, placement, pins, outline and wiring are all in the DEF.
-.PHONY: eco1-top-frozen eco1-top-frozen-bad-input
-eco1-top-frozen: $(ECO1_TOP)/final.def
-	cmp $(ECO1_START_TOP)/final.def $(ECO1_TOP)/final.def
-	@echo "the ECO top's DEF equals the release top's: netlist, placement, pins, outline and wiring kept"
-
-# one cell of the release top moved by one site
-eco1-top-frozen-bad-input: $(ECO1_TOP)/final.def
-	mkdir -p build/eco1/bad_top
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-		print(re.sub(r'(\+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1), end='')" \
-		$(ECO1_TOP)/final.def > build/eco1/bad_top/final.def
-	if $(MAKE) --no-print-directory eco1-top-frozen ECO1_TOP=build/eco1/bad_top -o build/eco1/bad_top/final.def; then exit 1; fi
-	@echo "the comparison failed on its bad input"

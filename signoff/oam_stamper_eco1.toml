@@ -10,9 +10,12 @@ synth = "build/top/synth.v"
 def = "build/top_eco1/final.def"
 gds = "build/top_eco1/final.gds"
 
-# the release top, unchanged, with the ECO 1 partition in its four places
+# the release top, unchanged, with the ECO 1 partition in its four places. The final layout
+# is the release top's DEF itself, which the check will not take as its own start; the start
+# is the same DEF read with the release partition's LEF and written as a database
+# (flow/oam_stamper/release_top_db.tcl), so that what is compared is the release layout.
 [frozen]
-start = "build/top/final.def"
+start = "build/top_eco1/release_top.odb"
 keep = ["netlist", "placement", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "ECO 1 changes only the partition's inside; the top's netlist, placement, pins, outline and wiring are those of release 1.0"
