@@ -44,13 +44,15 @@ build = "patch -p1 < tests/cases/reset_x_pll_enable.patch"
 command = "make reset-xcheck VERIFY_DIR=build/verify VERIFY_THREADS=1"
 says = "RESET X FAIL"
 
-# The copy lacks the routed databases, so the sessions' sub-makes are told not to rebuild them.
+# The sessions' sub-makes are told not to rebuild the routed databases. Where the flat
+# parasitics are not yet extracted, the copy extracts them from those databases, which a
+# copy of a project over 3 GB holds only when they are named here.
 [[fault]]
 name = "flat_timing_partition_one_net"
 build = "cp tests/cases/flat_partition_one_net.spef build/flat/pipe_SS.spef"
 command = "make flat-timing FLOW_THREADS=1 MAKE='make -o build/top/final.odb -o build/pipe/final.odb'"
 says = "check parasitics/func/SS: FAIL"
-needs = ["build/flat/*.spef", "build/top/final.v", "build/pipe/final.v"]
+needs = ["build/flat/*.spef", "build/top/final.v", "build/pipe/final.v", "build/top/final.odb", "build/pipe/final.odb"]
 
 [[fault]]
 name = "top_views_missing_port"
