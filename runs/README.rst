@@ -29,6 +29,7 @@ e1b    oam_pipe_eco1, final form      whole sign-off, PASS  +60.9 ps   0        
 e1c    oam_stamper_eco1               whole sign-off        +23.6 ps   0           +17.8 ps (FF)  0         0                      top unchanged           e1
 v1.1   four levels, release 1.1       2 of 4 levels PASS    +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     e1
 v1.1b  four levels, release 1.1       3 PASS, 1 OPEN        +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     v11
+v1.1c  four levels, release 1.1       4 PASS, ECO releases  +23.6 ps   0           +17.8 ps (FF)  0         0                      6,252 um2 partition     v11
 =====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,
@@ -42,4 +43,5 @@ are in ``signoff.csv``, written by the sign-off command with ``--record``. ``rep
 holds the output of the release runs of the sign-off command at both levels, the line of
 own steps of ``make signoff`` and ``make pll-report``'s report, copied from run v1.0, and
 ``reports/v1.1b/`` the output of the four record runs, the release runs of the ECO levels
-and the own steps of run v1.1b.
+and the own steps of run v1.1b, and ``reports/v1.1c/`` those of run v1.1c with its
+release runs and the release top's re-run.

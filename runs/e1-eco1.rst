@@ -120,11 +120,11 @@ report.
 Failed or unchecked
 -------------------
 
-- The sign-off command's frozen check at ``oam_stamper_eco1`` ends in an error,
-  "frozen.start is the final layout itself", because the ECO top is the release top
-  byte for byte. It stands in ``signoff/pending`` as a fault of the command, and
-  ``make eco1-top-frozen`` compares the two DEFs in its place (equal), and fails on a
-  DEF with one cell moved by a site. The top's level is therefore SIGNOFF OPEN, not PASS.
+- The sign-off command's frozen check at ``oam_stamper_eco1`` ended in an error in the
+  runs of this record, "frozen.start is the final layout itself", because the ECO top is
+  the release top byte for byte, and a DEF comparison stood in for it. Since run v1.1c
+  (``runs/v11-release.rst``) its start is the release top's DEF written again as a
+  database, and the check passes, 21 of 21 items; the stand-in is removed.
 - The sign-off command's own draw at ``oam_pipe_eco1`` puts no mutant into the new
   logic, and the top's draw one (96, the ``CTRL`` match of ``bin_shift``, caught by
   ``+test=framing``). Draws with ``--seed`` 2 to 4 at the partition reached it: 94 and
