@@ -20,12 +20,15 @@ set_propagated_clock [all_clocks]
 # whose setup is then repaired again in the functional mode, without hold repair and
 # without taking buffers out. Hold pads only the ends under the margin, as in the
 # functional mode's repair.
+# The shift pass keeps 8 ps in hand, not 2. Its worst ends are the packet inputs of the
+# partitions, and the flat timing of both levels read them up to 3.2 ps below the
+# partition's timing view, which holds the partition's clock and input paths as fixed arcs.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 set repair [list -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]]
 if {$::env(REPAIR_HOLD)} {
-    repair_routed_timing -hold_margin 2 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap -hold_missed_only} {*}$repair
+    repair_routed_timing -hold_margin 8 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap -hold_missed_only} {*}$repair
 } else {
     repair_routed_timing -skip_hold -repair_args {-skip_pin_swap -skip_buffer_removal} {*}$repair
 }
