@@ -377,7 +377,7 @@ found it wrong. CG-6 comes from the sign-off command's notes on tool traps.
        Only gates of registers with a synchronous reset take the reset in their enable.
      - sign-off ``mutants`` with the default draw and with seeds 2 to 4 at both levels
        (record m5)
-     - open
+     - fixed in the RTL; all eight draws pass their bars (record m5)
    * - CG-6
      - An ICG whose enable or test enable is held at 1 passes no clock edge in the
        flow's timer, so a ``shift`` analysis with ``scan_en`` held at 1, or a gate with
@@ -389,7 +389,7 @@ found it wrong. CG-6 comes from the sign-off command's notes on tool traps.
      - ``make flat-timing`` (timed endpoints against registers in each mode), the CI
        placement gate, and the planted gate held shut (``make flat-bad-input``), which
        must fail
-     - open
+     - fixed in the flow and the checks (records g2 and k2)
 
 These cases were also worked through and held. Setup and hold at gates whose enable comes
 straight from a register have ample margin. ``scan_en`` as the test enable serves
