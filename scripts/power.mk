@@ -84,6 +84,13 @@ power-window:
 	@test -n "$(POWER_RELEASE)" || { echo "power window: POWER_RELEASE names a release 1.1 checkout"; exit 1; }
 	scripts/power_window.sh $(POWER_RELEASE) $(POWER_DIR)/signoff $(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_TO_NS) $(POWER_THREADS)
 
+# sign-off power over the whole workload run, without the window of the configurations,
+# partition first; POWER_WHOLE_LEVELS=top reruns the top on the partition's last figure
+POWER_WHOLE_LEVELS ?= both
+.PHONY: power-whole
+power-whole: $(if $(filter top,$(POWER_WHOLE_LEVELS)),,$(PIPE)/final.def) $(if $(filter pipe,$(POWER_WHOLE_LEVELS)),,$(TOP)/final.def)
+	scripts/power_whole.sh $(POWER_DIR)/whole $(POWER_THREADS) $(POWER_WHOLE_LEVELS)
+
 # power by group from a partition run and a top run of the power check
 POWER_MACROS := --macro fakeram_256x128=SRAM:5.0 --macro fakeram7_256x34=SRAM:1.5
 .PHONY: power-groups power-groups-bad-input
