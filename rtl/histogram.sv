@@ -571,9 +571,13 @@ module histogram (
       .gated_clk   (forward_clk[m])
     );
 
+    logic [127:0] word;
+
     always_ff @(posedge forward_clk[m]) begin
-      forward_word[m] <= count_wdata[m];
+      word <= count_wdata[m];
     end
+
+    assign forward_word[m] = word;
   end
 
   // read, increment, write back

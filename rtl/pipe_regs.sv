@@ -219,14 +219,18 @@ module pipe_regs (
       .gated_clk   (event_clk[i])
     );
 
+    logic [31:0] count;
+
     always_ff @(posedge event_clk[i]) begin
       if (!rst_n) begin
-        event_count[i] <= 32'd0;
+        count <= 32'd0;
       end
       else begin
-        event_count[i] <= event_count[i] + 32'd1;
+        count <= count + 32'd1;
       end
     end
+
+    assign event_count[i] = count;
   end
 
   // read data
