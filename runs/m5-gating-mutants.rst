@@ -181,6 +181,54 @@ Twelve survivors change an output that no run of the locked bench produces. Each
 bench misses it. The ``ref_clk`` row covers both draws of that mutant. The bench's lock
 list allows these rows, and ``signoff lock`` passes.
 
+Rerun on the register-per-block RTL
+-----------------------------------
+
+Commit 66acf6a holds each event counter in a register ``count`` inside its block
+``g_event_count[i]`` and each forwarding word in a register ``word`` inside ``g_forward[m]``,
+assigned to ``event_count[i]`` and ``forward_word[m]``. The function is unchanged. The
+patches of ``pipe3_90_event_reset`` and ``top3_105_event_reset`` wrote ``event_count[i]``
+inside the counter's block and no longer applied. They now make the same change on
+``count``: the reset write of counter 2 is enabled in every cycle, and that of counter 6 is
+never enabled. The other 26 patches still apply without fuzz, and each makes exactly the
+change it made on the RTL of the draws, some at a new line offset.
+
+Run m5b repeated every case that patches ``rtl/histogram.sv`` or ``rtl/pipe_regs.sv``, and
+the directed run of the partition's seed 4 mutant 6, four at a time on a machine shared
+with other jobs. Every case reaches its expected verdict.
+
+================================  ========  ========  ===============================  ======
+Case                              Expected  Verdict   Counterexample                   Time
+================================  ========  ========  ===============================  ======
+control_histogram_access_we       differs   differs   ``acc_rdata``, step 4            14 s
+pipe2_97_keep_memory              proved    proved                                     12 s
+pipe3_104_take_memory             proved    proved                                     42 s
+pipe4_9_table_address             proved    proved                                     15 s
+top1_9_forward_gate               proved    proved                                     46 s
+top1_105_keep_forward             proved    proved                                     42 s
+top2_98_null_grant                differs   differs   ``acc_ack``, step 4              26 s
+top2_109_keep_memory              proved    proved                                     13 s
+top3_94_take_forward              proved    proved                                     63 s
+control_regs_write_data           differs   differs   ``bus_rdata``, step 3            6 s
+pipe3_90_event_reset              proved    proved                                     6 s
+pipe4_98_remote_wait              proved    proved                                     10 s
+pipe4_98_remote_wait_no_rule      differs   differs   ``bus_ack``, step 7              10 s
+top3_105_event_reset              differs   differs   ``bus_rdata``, step 4            8 s
+================================  ========  ========  ===============================  ======
+
+Times include the miter's build and are wall-clock times of each make call. The directed run
+took 20 s and prints the same answer as before::
+
+    SPILL_DROP read in the cycle of a drop: original 2, mutant 3, acknowledges 11
+    DIFFERS
+
+Two planted variants were run once and not kept. A copy of ``pipe3_90_event_reset`` with
+the zero write after the increment, where it wins outside reset, differs at step 2 on
+``bus_rdata``. The directed run on a renamed, unchanged copy of the register block prints
+``SAME``. The 16 cases of the other RTL files were not rerun, since their files did not
+change. The sign-off command's draws were not repeated on this RTL, so the survivor numbers
+and the line numbers in ``signoff/pending`` refer to the RTL of commit 440c69a.
+
 Open
 ----
 
@@ -216,3 +264,8 @@ Commands
     make -j 4 -k -f tests/proofs/mutants.mk mutant-proofs
     make -f tests/proofs/mutants.mk mutant-sim-pipe4_6_event_clock
     signoff lock
+
+Run m5b, each case alone and four at a time::
+
+    make -f tests/proofs/mutants.mk mutant-proof-CASE PROOF_DIR=build/proofs
+    make -f tests/proofs/mutants.mk mutant-sim-pipe4_6_event_clock PROOF_DIR=build/proofs
