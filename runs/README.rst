@@ -37,6 +37,11 @@ g2c    oam_pipe, sized gates          sign-off timing PASS  +25.9 ps   0        
 g2d    oam_pipe, SRAMs ahead          sign-off timing PASS  +27.8 ps   0           +9.6 ps (FF)   0         0                      6,342 um2 cells, 49.5%  g2
 g3a    oam_stamper, gated, first      routed                +15.0 ps   0           +5.3 ps (FF)   12        0                      3,233 hold cells        g3
 g3b    oam_stamper, gated, hold fix   routed, 3 checks      +24.2 ps   0           +2.1 ps (FF)   12        0                      1,233 hold cells        g3
+g4a    both levels, gated, routed     flat timing, FAIL     +23.2 ps   0           -1.2 ps (FF)   1         0                      top, routed partition   g4
+g4b    both levels, shift margin 8    flat and sign-off     +42.1 ps   0           +16.2 ps (FF)  1         0                      915 top hold cells      g4
+g4c    oam_stamper, no edge row       IR PASS, flat FAIL    +24.1 ps   0           +4.4 ps (FF)   2         0                      VSS 1.19% in top grid   g4
+v1.2a  both levels, release 1.2       partition rtl FAIL    +27.8 ps   0           +4.4 ps (FF)   1         0                      6,220 um2 partition     v12
+v1.2b  both levels, release 1.2       pipe PASS, top FAIL   +27.8 ps   0           +4.4 ps (FF)   1         0                      191.4 mW top, window    v12
 =====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,
@@ -47,11 +52,13 @@ Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.
 ``f2-forwarded-slot-read.rst``, ``m3-access-lane-proof.rst``, ``v1-release.rst``,
 ``e1-eco1.rst``, ``m4-eco1-survivors.rst``, ``v11-release.rst``,
 ``g1-power-baseline.rst``, ``g2-partition-gates.rst``, ``g3-top-gates.rst``,
-``k2-gated-checks.rst``, ``m5-gating-mutants.rst``. Sign-off figures
+``k2-gated-checks.rst``, ``m5-gating-mutants.rst``, ``g4-gating.rst``,
+``v12-release.rst``. Sign-off figures
 are in ``signoff.csv``, written by the sign-off command with ``--record``. ``reports/``
 holds the output of the release runs of the sign-off command at both levels, the line of
 own steps of ``make signoff`` and ``make pll-report``'s report, copied from run v1.0, and
 ``reports/v1.1b/`` the output of the four record runs, the release runs of the ECO levels
 and the own steps of run v1.1b, and ``reports/v1.1c/`` those of run v1.1c with its
 release runs and the release top's re-run. ``reports/g1/`` holds the power runs of record g1
-and the tables that its scripts wrote from them.
+and the tables that its scripts wrote from them. ``reports/v1.2/`` holds the console output of run
+v1.2b's sign-off runs and own steps, and ``reports/g4/`` the power tables of record g4.
