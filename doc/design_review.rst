@@ -343,7 +343,8 @@ found it wrong. CG-6 comes from the sign-off command's notes on tool traps.
        gates at both levels.
      - partition sign-off timing (port registers, hold at FF), ``make flat-timing``
        skew through the hierarchy at SS and FF in both modes, ``core_clk_out`` phase
-     - open
+     - fixed in the flow; gated and free means 3 ps apart, skew and phase within their
+       limits in run v1.2b (records g2 and g4)
    * - CG-3
      - The SRAM models applied a bench preload only at an edge of their own clock. With
        the macro gated, the first edge is the read itself, so ``+test=histogram`` reads

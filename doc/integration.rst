@@ -438,8 +438,9 @@ top        262.199 mW              275.768 mW           at most 206.82 mW
 
 The goals are three quarters of the window figures, rounded down, and stand in the
 sign-off configurations beside the locked limits. All figures rest on the abstract SRAM
-and PLL views and are estimates. Release 1.2 has not yet been measured against these
-goals.
+and PLL views and are estimates. Release 1.2 draws 45.627 mW per partition and
+191.399 mW at the top in the window, and 30.085 mW and 127.841 mW over the whole run
+(run v1.2b, record g4), within both goals.
 
 
 Power feeds
@@ -482,7 +483,10 @@ Net            Top grid, worst at        Partition grid  Total  Limit
 =============  ========================  ==============  =====  =====
 
 These are estimates, because the SRAM and PLL loads rest on their abstract views (run v1.0,
-with the power of the whole workload run, before the window was used).
+with the power of the whole workload run, before the window was used). At the line-rate
+power of release 1.2 (run v1.2b) ``VDD`` drops 1.38% and ``VDDPLL`` 0.61%, while
+``VSS`` drops 2.565% in the top grid, over its 2% share, on the bottom row's rail at the
+die edge under the south port buffers (record g4). This is open.
 
 
 Partition budgets
