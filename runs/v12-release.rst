@@ -25,6 +25,8 @@ empty ``build/``, default thread counts                  faults stopped on a ful
 ``oam_pipe``, beside the top's record run                could not be compiled on a full disk)
 ``signoff run --only faults`` at           ``535e6a1``   PASS, faults 10 of 10 (1204 s) at the top and 9 of 9
 both levels, alone, same build                           (452 s) at the partition
+``signoff run`` with ``--release`` at      ``535e6a1``   SIGNOFF PASS, 30 checks, lock and record passed,
+``oam_pipe``, alone, same build                          28 minutes on ten threads
 =========================================  ============  =====================================================
 
 Run v1.2a, at ``fbc0bc6``, built both levels and passed every check of the partition but
@@ -96,7 +98,12 @@ its own output folder, on the same build:
     PASS  faults       9 of 9 items passed, 452 s        (oam_pipe)
 
 Every check of both levels has therefore passed on the build of run v1.2b, apart from
-the top's IR drop.
+the top's IR drop. The partition's ``--release`` run, repeated alone on the same build at
+``535e6a1``, passed with the locked limits and the recorded figures compared, and with the
+11 own rows of record m5 in ``signoff/pending``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS oam_pipe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Console output of the record and release runs and the line of own steps are in
 ``reports/v1.2/``.
@@ -104,7 +111,7 @@ Console output of the record and release runs and the line of own steps are in
 What v1.2 did not check
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- No ``--release`` run passed at either level, and the top is not signed off.
+- The top is not signed off, and its ``--release`` run was not made.
 - The top's IR fix was tried only on a development build (record g4); no sign-off run
   of the whole top was made on it.
 - The bench took 61 s at the partition's record run, against the 40 s that the command
