@@ -107,8 +107,10 @@ therefore starts at start + 4 + 4 x ceil(length / 4), and every TLV start is one
 bytes 22, 26, 30 and so on.
 
 The trace option is the first TLV whose MD class and type equal the ``MATCH`` register
-and which starts below ``PARSE_WINDOW_BYTES`` (at byte 126 or earlier for 128). Its
-value begins with the 8-byte incremental trace option header:
+and which starts below ``PARSE_WINDOW_BYTES`` (at byte 126 or earlier for 128). A TLV at
+start s takes part only where its class and type bytes (s to s+2) lie inside the packet,
+and a byte past the end never matches. The value of the trace option begins with the
+8-byte incremental trace option header:
 
 ===============  ================================================================================
 Bytes (start s)  Content
