@@ -195,9 +195,9 @@ The lookup index is ``spi[23:16] ^ spi[15:8] ^ spi[7:0]``. The table has two way
 in one ``fakeram7_256x34`` (``u_table_way0`` and ``u_table_way1``). A 34-bit entry holds
 the parity (bit 33), a valid bit (32), the set number (31:24) and the full SPI as its
 tag (23:0). Parity is even over all 34 bits. A way hits when it is valid, its tag equals
-the SPI and its parity is good, and way 0 wins when both hit. A valid way whose tag
-matches but whose parity is bad counts ``HIST_PARITY`` and skips the update. No hit in
-either way counts ``HIST_MISS``.
+the SPI and its parity is good, and way 0 wins when both hit. A parity error on a valid
+way whose tag matches counts ``HIST_PARITY`` alone and skips the update, even when the
+other way hits. ``HIST_MISS`` counts a lookup with neither a hit nor a parity error.
 
 Bins are log2 of the transit delay in nanoseconds, scaled by ``CTRL.bin_shift``. With
 ``bin_shift`` = s (0 to 7), the bin b is 0 for a delay below 2^(s+1) ns and
@@ -319,8 +319,8 @@ more than one matching TLV within the window        first one judged, later ones
 malformed option                                    passes unmodified                                          ``MALFORMED``
 unsupported trace type or NodeLen                   passes unmodified                                          ``TRACE_UNSUPPORTED``
 record does not fit                                 O flag set, nothing else changed                           ``TRACE_OVERFLOW``
-table miss                                          stamped, no update                                         ``HIST_MISS``
-parity error on a matching valid entry              stamped, no update                                         ``HIST_PARITY``
+table miss, with no parity error in either way      stamped, no update                                         ``HIST_MISS``
+parity error on a valid way whose tag matches       stamped, no update, even when the other way hits           ``HIST_PARITY`` only
 update in the previous update's write cycle         update dropped                                             ``HIST_DROP``
 update during a clear                               update dropped                                             ``HIST_DROP``
 update displaced by an overdue software access      update dropped                                             ``HIST_DROP``
