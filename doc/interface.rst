@@ -130,9 +130,11 @@ The register port runs on ``reg_clk`` and carries one access at a time.
    register reset cuts the access.
    ``reg_rdata`` carries the read data in that cycle and is 0 for a write and in every
    cycle in which ``reg_ack`` is low.
-3. The port ignores ``reg_req`` in the cycle after ``reg_ack``. The requester may
-   therefore keep ``reg_req`` high and present the next access in the cycle after it
-   samples ``reg_ack``.
+3. With ``reg_req`` held, the port ignores it at the edge that samples ``reg_ack`` and
+   takes the next access at the following edge. A requester that samples ``reg_ack``
+   high at edge a may therefore keep ``reg_req`` high and present the next access after
+   edge a. That access has e = a+1 in the notation below, so a register-domain access
+   that follows at once is acknowledged at edge a+3.
 
 An access that completes in the register domain (``PLL_CTRL``, ``STATUS``, every other
 spine address outside 0x100 to 0x1FF, targets 5 to 7, and a core-target access rejected
