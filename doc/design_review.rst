@@ -126,7 +126,8 @@ Bench runs are named by their plusargs, and the project's scripts by path.
      - high
      - ``valid`` stays high from ``sop`` to ``eop`` by the scheduler's rule. A gap is
        detected, the packet ends with ``out_err`` and ``FRAME_ERR`` counts it, and no
-       record is inserted when the gap falls in the first three beats.
+       record is inserted when the gap falls in the beats that the pipe collects before
+       it decides (specification, section Latency and throughput).
      - ``+test=framing``
      - fixed
    * - R2-4

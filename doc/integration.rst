@@ -167,8 +167,8 @@ The block has no backpressure, so the scheduler must keep these rules:
 A traced packet can grow by up to 32 bytes and leave with one beat more than it arrived
 with, in the slot of the idle cycle. A missing idle cycle costs that beat, which is
 dropped and marked with ``out<k>_err``. A gap within a packet is marked in the same way.
-Both are counted in the pipe's registers. Every beat leaves exactly 11 cycles after it
-arrived.
+Both are counted in the pipe's registers. Every beat leaves after the pipe's fixed
+latency, which the specification gives in section Latency and throughput.
 
 The receiver must take ``out<k>_err`` with ``out<k>_eop`` as a damaged packet. After a
 reset or a stopped clock, the packet that was in flight never gets its ``eop``, so the

@@ -108,11 +108,12 @@ after each packet that carries a matching TLV that starts within the parse windo
 packet of one beat has ``sop`` and ``eop`` in the same beat. ``empty`` is 0 on every beat
 but the ``eop`` beat.
 
-Each output beat leaves exactly 11 cycles after its input beat, and idle input slots
-stay idle at the output. The one exception is the spill beat of a grown packet, which
-leaves in the output slot of the idle cycle after the packet. While ``out_valid`` is low,
-``out_sop``, ``out_eop``, ``out_err``, ``out_empty``, ``out_data`` and ``out_meta`` are
-zero. ``out_err`` is only ever high together with ``out_eop``. The outcomes of framing
+Each output beat leaves exactly the pipe's latency after its input beat, as the
+specification gives it for each ``PARSE_WINDOW_BYTES`` in section Latency and
+throughput, and idle input slots stay idle at the output. The one exception is the
+spill beat of a grown packet, which leaves in the output slot of the idle cycle after
+the packet. While ``out_valid`` is low, ``out_sop``, ``out_eop``, ``out_err``,
+``out_empty``, ``out_data`` and ``out_meta`` are zero. ``out_err`` is only ever high together with ``out_eop``. The outcomes of framing
 errors and a missing idle cycle are given in the specification, section Error cases.
 
 

@@ -262,19 +262,45 @@ Latency and throughput
 ======================
 
 Every packet, traced or not, has one fixed latency from the top's north pins to its
-south pins. At a 128-byte window the latency is 11 cycles: each output beat leaves
-exactly 11 cycles after its input beat. The top adds no register on the packet paths,
-so ``oam_pipe`` holds all 11 register stages. At a 192-byte window the option header can
-reach beat 3 and the latency is 12 cycles, which is the specification's limit.
+south pins, and each output beat leaves exactly that many cycles after its input beat.
+The top adds no register on the packet paths, so ``oam_pipe`` holds every register
+stage. The pipe collects the first G beats of each packet before it decides, so that
+they hold the last byte that the option header (12 bytes) and the largest record
+(32 bytes) of an option at the last TLV start, ``START_LAST``, can reach:
 
-The planned pipeline (cycle 0 is a beat at the top's north pins):
+    ``START_LAST`` = 22 + 4 x floor((``PARSE_WINDOW_BYTES`` - 23) / 4)
+
+    G = max(3, floor((``START_LAST`` + 43) / 64) + 1)
+
+The latency is G + 8 cycles. A gap or a cutting ``sop`` within the first G beats of a
+packet withholds its record (section Error cases).
+
+==============  ==============  ===================  ===  ================
+Window (bytes)  ``START_LAST``  ``START_LAST`` + 43  G    Latency (cycles)
+==============  ==============  ===================  ===  ================
+64              62              105                  3    11
+128             126             169                  3    11
+150             146             189                  3    11
+151             150             193                  4    12
+190             186             229                  4    12
+192             190             233                  4    12
+==============  ==============  ===================  ===  ================
+
+G is 3 at every window from 64 to 150 bytes and 4 from 151 to 192 bytes, so the latency
+is 11 cycles up to 150 bytes and 12 cycles, the specification's limit, from 151 bytes.
+From 151 bytes the largest record of an option at the last start reaches beat 3 (bytes
+192 to 255), and from 183 bytes its option header does as well.
+
+The planned pipeline at G = 3 is given below (cycle 0 is a beat at the top's north
+pins). At G = 4 the beats are collected in cycles 1 to 4 and walked in cycles 1 to 5,
+and every later stage comes one cycle later.
 
 =======  ============================================================================
 Cycle    Stage
 =======  ============================================================================
 0        top north pins to the partition's input registers
-1 to 3   beats 0 to 2 collected, which hold every option header that starts within the
-         window (an option at byte 126 ends at byte 137)
+1 to 3   beats 0 to 2 collected, which hold the option header and the largest record
+         of an option at the last start (bytes 126 to 169 at 128 bytes)
 1 to 4   TLV walk over one beat's 16 positions in each cycle, as the beats arrive
 5        option header decode, trace type and length checks
 6        record fields and transit delay
@@ -328,17 +354,19 @@ spill beat needed and the next input slot holds     spill beat dropped, the shor
 a valid beat                                        ``out_eop``, ``out_err`` and ``out_empty`` = 0
 idle cycle between ``sop`` and ``eop`` (a gap)      framing kept with the idle slot, ``out_err`` with          ``FRAME_ERR``, once per
                                                     ``out_eop``, no record when the gap falls within the       idle cycle
-                                                    first three beats, data after the gap not specified
+                                                    first G beats (section Latency and throughput), data
+                                                    after the gap not specified
 valid beat without ``sop`` outside a packet         dropped, ``out_valid`` low in its slot                     ``FRAME_ERR``, per beat
 ``sop`` inside an open packet                       open packet ends without ``eop``, new packet starts        ``FRAME_ERR``
 beats after a core reset until the first ``sop``    dropped as beats outside a packet                          ``FRAME_ERR``, per beat
 ==================================================  =========================================================  ========================
 
 ``PKT_IN`` counts every ``sop`` that the input takes in. A packet with a gap in its first
-three beats is counted in none of the decision counters (``PKT_TRACED``, ``OPT_LATER``,
+G beats, the beats that the pipe collects before it decides (section Latency and
+throughput), is counted in none of the decision counters (``PKT_TRACED``, ``OPT_LATER``,
 ``MALFORMED``, ``TRACE_UNSUPPORTED``, ``TRACE_OVERFLOW``). A packet with a later gap is
 judged, stamped, counted and binned like any other, and only its data after the gap is
-not specified. A packet cut by a ``sop`` within its first three beats is handled like a
+not specified. A packet cut by a ``sop`` within its first G beats is handled like a
 packet with a gap there. A packet cut later is judged, counted and binned like any
 other, and its data from the insertion point on is not specified. The new packet is
 handled normally. A packet cut by a core reset never gets its ``eop`` downstream, and the
