@@ -158,9 +158,10 @@ The block has no backpressure, so the scheduler must keep these rules:
 1. ``in<k>_valid`` stays high from the ``sop`` beat to the ``eop`` beat of every packet.
 2. After each packet that carries a TLV matching the pipe's ``MATCH`` register and
    starting at byte 126 or earlier, the next cycle is idle (``in<k>_valid`` low). This
-   holds whether or not the packet is stamped. A scheduler that cannot see the TLVs may
-   leave the idle cycle after every NSH packet, at a cost in throughput for short
-   packets only.
+   holds whether or not the packet is stamped. From a ``MATCH`` write's ``reg_req`` until
+   its ``reg_ack``, leave the idle cycle after each packet that matches the old or the
+   new value. A scheduler that cannot see the TLVs may leave the idle cycle after every
+   NSH packet, at a cost in throughput for short packets only.
 3. ``in<k>_empty`` is 0 on every beat but the ``eop`` beat, and ``in<k>_meta`` carries
    the ingress time, queue depth and port on the ``sop`` beat.
 
