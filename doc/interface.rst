@@ -294,9 +294,10 @@ time                                  reaches the north pins after ``reg_ack`` c
 ``TOD_NS`` snapshot against later     the snapshot holds the seconds and fraction of the ``TOD_NS`` read until the next
 reads                                 ``TOD_NS`` read, so a read of ``TOD_NS`` followed by the other three is consistent
 configuration writes (``CTRL``,       Each write is atomic. Every packet whose ``sop`` reaches the north pins after the
-``NODE_ID``, ``NODE_ID_WIDE_HI``,     write's ``reg_ack`` uses the new value, and packets in the pipe may use either. A record
-``NODE_ID_WIDE_LO``, ``IF_ID``,       may combine old and new halves of the wide node ID, so software changes it while
-``MATCH``) against packets            ``stamp_en`` is 0
+``NODE_ID``, ``NODE_ID_WIDE_HI``,     write's ``reg_ack`` uses the new value, and packets in the pipe may use either. A packet
+``NODE_ID_WIDE_LO``, ``IF_ID``,       takes each register once, so every field and decision of one packet sees one value of
+``MATCH``) against packets            it. A record may combine old and new halves of the wide node ID, which are two
+                                      registers, so software changes it while ``stamp_en`` is 0
 event counter read against an event   the order is free, and the read returns a value that the counter held
 in the same cycle
 register access against a core reset  see Resets below
