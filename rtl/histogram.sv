@@ -5,7 +5,6 @@ module histogram (
   input  logic        upd_valid,
   input  logic [23:0] upd_spi,
   input  logic [3:0]  upd_bin,
-  input  logic        hist_en,
   input  logic        parity_invert,
   input  logic        acc_req,
   input  logic        acc_we,
@@ -345,7 +344,7 @@ module histogram (
   end
 
   // table slot
-  assign update_in = upd_valid & hist_en;
+  assign update_in = upd_valid;
   assign update_enter = update_in & ~busy;
   assign table_grant = access_ready & access_table & (~update_enter | access_overdue);
   assign update_lookup = update_enter & ~table_grant;

@@ -2,7 +2,9 @@ module oam_pipe #(
   parameter int PARSE_WINDOW_BYTES = 128,
   localparam int START_LAST = 22 + 4 * ((PARSE_WINDOW_BYTES - 23) / 4),
   localparam int POSITIONS = (START_LAST - 22) / 4 + 1,
-  localparam int GROUPS = ((START_LAST + 2) / 64 + 1 > 3) ? (START_LAST + 2) / 64 + 1 : 3,
+  // last byte that the option header and the largest record reach
+  localparam int REACH_LAST = START_LAST + 43,
+  localparam int GROUPS = (REACH_LAST / 64 + 1 > 3) ? REACH_LAST / 64 + 1 : 3,
   localparam int HEADER_BITS = 8 * (START_LAST - 2)
 ) (
   input  logic          clk,
@@ -99,6 +101,8 @@ module oam_pipe #(
   // decision
   logic                    dec_sop;
   logic                    dec_traced;
+  logic                    dec_hist_en;
+  logic [2:0]              dec_bin_shift;
   logic                    dec_overflow;
   logic [3:0]              dec_length4;
   logic [7:0]              dec_start;
@@ -180,6 +184,8 @@ module oam_pipe #(
     .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .stamp_en        (stamp_en),
+    .hist_en         (hist_en),
+    .bin_shift       (bin_shift),
     .match_class     (match_class),
     .match_type      (match_type),
     .port_head       (port_head),
@@ -195,6 +201,8 @@ module oam_pipe #(
     .header_data     (header_data),
     .dec_sop         (dec_sop),
     .dec_traced      (dec_traced),
+    .dec_hist_en     (dec_hist_en),
+    .dec_bin_shift   (dec_bin_shift),
     .dec_overflow    (dec_overflow),
     .dec_length4     (dec_length4),
     .dec_start       (dec_start),
@@ -229,9 +237,10 @@ module oam_pipe #(
     .node_id        (node_id),
     .node_id_wide   (node_id_wide),
     .if_id          (if_id),
-    .bin_shift      (bin_shift),
     .dec_sop        (dec_sop),
     .dec_traced     (dec_traced),
+    .dec_hist_en    (dec_hist_en),
+    .dec_bin_shift  (dec_bin_shift),
     .dec_place      (dec_place),
     .dec_rotate     (dec_rotate),
     .dec_ttl        (dec_ttl),
@@ -289,7 +298,6 @@ module oam_pipe #(
     .upd_valid     (upd_valid),
     .upd_spi       (upd_spi),
     .upd_bin       (upd_bin),
-    .hist_en       (hist_en),
     .parity_invert (parity_invert),
     .acc_req       (hist_req),
     .acc_we        (hist_we),

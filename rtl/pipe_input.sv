@@ -1,7 +1,9 @@
 module pipe_input #(
   parameter int PARSE_WINDOW_BYTES = 128,
   localparam int START_LAST = 22 + 4 * ((PARSE_WINDOW_BYTES - 23) / 4),
-  localparam int GROUPS = ((START_LAST + 2) / 64 + 1 > 3) ? (START_LAST + 2) / 64 + 1 : 3,
+  // last byte that the option header and the largest record reach
+  localparam int REACH_LAST = START_LAST + 43,
+  localparam int GROUPS = (REACH_LAST / 64 + 1 > 3) ? REACH_LAST / 64 + 1 : 3,
   localparam int HEADER_LAST = START_LAST + 11,
   localparam int HEADER_BITS = 8 * (HEADER_LAST - 13),
   localparam int CUR = GROUPS + 5

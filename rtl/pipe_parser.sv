@@ -3,7 +3,9 @@ module pipe_parser #(
   localparam int START_LAST = 22 + 4 * ((PARSE_WINDOW_BYTES - 23) / 4),
   localparam int POSITIONS = (START_LAST - 22) / 4 + 1,
   localparam int WALKED = (START_LAST + 2) / 64 + 1,
-  localparam int GROUPS = (WALKED > 3) ? WALKED : 3,
+  // last byte that the option header and the largest record reach
+  localparam int REACH_LAST = START_LAST + 43,
+  localparam int GROUPS = (REACH_LAST / 64 + 1 > 3) ? REACH_LAST / 64 + 1 : 3,
   localparam int HEADER_LAST = START_LAST + 11,
   localparam int HEADER_BITS = 8 * (HEADER_LAST - 13)
 ) (
@@ -12,6 +14,8 @@ module pipe_parser #(
   input  logic                        scan_en,
 
   input  logic                        stamp_en,
+  input  logic                        hist_en,
+  input  logic [2:0]                  bin_shift,
   input  logic [15:0]                 match_class,
   input  logic [7:0]                  match_type,
 
@@ -31,6 +35,8 @@ module pipe_parser #(
 
   output logic                        dec_sop,
   output logic                        dec_traced,
+  output logic                        dec_hist_en,
+  output logic [2:0]                  dec_bin_shift,
   output logic                        dec_overflow,
   output logic [3:0]                  dec_length4,
   output logic [7:0]                  dec_start,
@@ -59,7 +65,11 @@ module pipe_parser #(
   logic [WALKED-1:0] group_hot;
   logic              sop_now;
   logic              nsh_now;
-  logic [2:0]        match_zero;
+  logic [15:0]       held_class;
+  logic [7:0]        held_type;
+  logic [15:0]       packet_class;
+  logic [7:0]        packet_type;
+  logic              match_clk;
 
   logic [15:0]       pre_valid;
   logic [15:0]       pre_match;
@@ -102,8 +112,21 @@ module pipe_parser #(
     .gated_clk   (predecode_clk)
   );
 
-  // class and type bytes past the end of the packet read as zero
-  assign match_zero = {match_class[15:8] == 8'h00, match_class[7:0] == 8'h00, match_type == 8'h00};
+  // MATCH is taken with the sop beat and held for the rest of the packet
+  clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (sop_now),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    held_class <= match_class;
+    held_type  <= match_type;
+  end
+
+  assign packet_class = sop_now ? match_class : held_class;
+  assign packet_type  = sop_now ? match_type : held_type;
 
   for (genvar i = 0; i < 16; i++) begin : g_predecode
     logic [23:0]       tlv_key;
@@ -124,9 +147,10 @@ module pipe_parser #(
       end
     end
 
-    assign key_equal[2] = held_byte[3] ? (tlv_key[23:16] == match_class[15:8]) : match_zero[2];
-    assign key_equal[1] = held_byte[2] ? (tlv_key[15:8] == match_class[7:0]) : match_zero[1];
-    assign key_equal[0] = held_byte[1] ? (tlv_key[7:0] == match_type) : match_zero[0];
+    // a byte past the end of the packet never matches
+    assign key_equal[2] = held_byte[3] & (tlv_key[23:16] == packet_class[15:8]);
+    assign key_equal[1] = held_byte[2] & (tlv_key[15:8] == packet_class[7:0]);
+    assign key_equal[0] = held_byte[1] & (tlv_key[7:0] == packet_type);
 
     for (genvar g = 0; g < WALKED; g++) begin : g_in_window
       localparam int N = 16 * g + i - 6;
@@ -587,7 +611,8 @@ module pipe_parser #(
   assign ev_traced   = dec_traced;
   assign ev_overflow = dec_overflow;
 
-  // the decision fields are read only with dec_sop
+  // the decision fields are read only with dec_sop; CTRL is read here once for the packet,
+  // stamp_en in the judgement and hist_en and bin_shift with it
   logic decision_clk;
 
   clock_gate u_decision_gate (
@@ -610,6 +635,8 @@ module pipe_parser #(
     dec_tlv_byte    <= {opt_header[0][7], tlv_length + {1'b0, length4, 2'b00}};
     dec_flags_byte  <= opt_header[1] | 8'h04;
     dec_remain_byte <= {opt_header[2][7], remain - {3'b000, length4}};
+    dec_hist_en     <= hist_en;
+    dec_bin_shift   <= bin_shift;
   end
 
 endmodule

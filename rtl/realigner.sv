@@ -2,7 +2,9 @@ module realigner #(
   parameter int PARSE_WINDOW_BYTES = 128,
   localparam int START_LAST = 22 + 4 * ((PARSE_WINDOW_BYTES - 23) / 4),
   localparam int POSITIONS = (START_LAST - 22) / 4 + 1,
-  localparam int GROUPS = ((START_LAST + 2) / 64 + 1 > 3) ? (START_LAST + 2) / 64 + 1 : 3
+  // last byte that the option header and the largest record reach
+  localparam int REACH_LAST = START_LAST + 43,
+  localparam int GROUPS = (REACH_LAST / 64 + 1 > 3) ? REACH_LAST / 64 + 1 : 3
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,7 +1,9 @@
 module record_builder #(
   parameter int PARSE_WINDOW_BYTES = 128,
   localparam int START_LAST = 22 + 4 * ((PARSE_WINDOW_BYTES - 23) / 4),
-  localparam int GROUPS = ((START_LAST + 2) / 64 + 1 > 3) ? (START_LAST + 2) / 64 + 1 : 3,
+  // last byte that the option header and the largest record reach
+  localparam int REACH_LAST = START_LAST + 43,
+  localparam int GROUPS = (REACH_LAST / 64 + 1 > 3) ? REACH_LAST / 64 + 1 : 3,
   localparam int EXTRA = GROUPS - 3
 ) (
   input  logic              clk,
@@ -17,10 +19,11 @@ module record_builder #(
   input  logic [23:0]       node_id,
   input  logic [55:0]       node_id_wide,
   input  logic [15:0]       if_id,
-  input  logic [2:0]        bin_shift,
 
   input  logic              dec_sop,
   input  logic              dec_traced,
+  input  logic              dec_hist_en,
+  input  logic [2:0]        dec_bin_shift,
   input  logic [7:0][7:0]   dec_place,
   input  logic [15:0]       dec_rotate,
   input  logic [5:0]        dec_ttl,
@@ -103,6 +106,9 @@ module record_builder #(
   logic [31:0] held_sec;
   logic [29:0] held_ns;
   logic [31:0] held_delay;
+  logic [23:0] held_node_id;
+  logic [15:0] held_if_id;
+  logic [55:0] held_node_wide;
   logic        record_clk;
 
   clock_gate u_record_gate (
@@ -119,16 +125,19 @@ module record_builder #(
     held_sec   <= field_sec[EXTRA];
     held_ns    <= field_ns[EXTRA];
     held_delay <= field_delay[EXTRA];
+    held_node_id   <= node_id;
+    held_if_id     <= if_id;
+    held_node_wide <= node_id_wide;
   end
 
-  assign rec_field[0] = {2'b00, held_ttl, node_id};
-  assign rec_field[1] = {8'h00, held_port, if_id};
+  assign rec_field[0] = {2'b00, held_ttl, held_node_id};
+  assign rec_field[1] = {8'h00, held_port, held_if_id};
   assign rec_field[2] = held_sec;
   assign rec_field[3] = {2'b00, held_ns};
   assign rec_field[4] = held_delay;
   assign rec_field[5] = {8'h00, held_depth};
-  assign rec_field[6] = {2'b00, held_ttl, node_id_wide[55:32]};
-  assign rec_field[7] = node_id_wide[31:0];
+  assign rec_field[6] = {2'b00, held_ttl, held_node_wide[55:32]};
+  assign rec_field[7] = held_node_wide[31:0];
 
   // word slot of each field, its place in the record turned by the offset
   always_ff @(posedge record_clk) begin
@@ -144,12 +153,12 @@ module record_builder #(
     end
   end
 
-  // histogram update, one per inserted record
+  // histogram update, one per inserted record while hist_en was set at the decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
     end else begin
-      upd_valid <= dec_sop & dec_traced;
+      upd_valid <= dec_sop & dec_traced & dec_hist_en;
     end
   end
 
@@ -170,7 +179,7 @@ module record_builder #(
 
   always_comb begin
     for (int b = 1; b <= 15; b++) begin
-      bin_reach[b] = delay_reach[b + int'(bin_shift)];
+      bin_reach[b] = delay_reach[b + int'(dec_bin_shift)];
     end
   end
 
