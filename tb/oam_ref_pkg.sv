@@ -82,6 +82,20 @@ package oam_ref_pkg;
     DECIDE_TRACED
   } decision_e;
 
+  // Beats collected before the decision, and so the latency, grow with the window: the
+  // last start's option header and the 32 record bytes behind it must lie in those beats.
+  function automatic int window_beats(int window);
+    int start_last;
+    int beats;
+    start_last = 22 + 4 * ((window - 23) / 4);
+    beats = (start_last + 43) / 64 + 1;
+    return beats > 3 ? beats : 3;
+  endfunction
+
+  function automatic int window_latency(int window);
+    return 8 + window_beats(window);
+  endfunction
+
   function automatic bit [7:0] byte_of(bit [511:0] data, int n);
     return data[511 - 8 * n -: 8];
   endfunction
@@ -195,11 +209,6 @@ package oam_ref_pkg;
     function bit [7:0] at(int n);
       return n < bytes.size() ? bytes[n] : 8'h00;
     endfunction
-
-    // the unused bytes of the last beat are no part of the packet and read as zero
-    function bit [7:0] held(int n);
-      return n < length ? at(n) : 8'h00;
-    endfunction
   endclass
 
   // time of day, known from a snapshot whose core cycle lies in a window
@@ -279,7 +288,7 @@ package oam_ref_pkg;
     bit [23:0] spi;
     bit [5:0] ttl;
 
-    function void parse(packet p, bit [23:0] match, bit stamp_enable);
+    function void parse(packet p, bit [23:0] match, bit stamp_enable, int window = WINDOW_BYTES);
       int position;
       int tlv_length;
       int nsh_length;
@@ -299,8 +308,10 @@ package oam_ref_pkg;
       spi = {p.at(18), p.at(19), p.at(20)};
 
       position = 22;
-      while (position < WINDOW_BYTES) begin
-        if ({p.held(position + 2), p.held(position), p.held(position + 1)} == match) begin
+      // A TLV takes part only where its class and type bytes lie inside the packet. The unused
+      // bytes of the last beat are no part of it and never match, whatever they hold.
+      while (position < window) begin
+        if (position + 2 < p.length && {p.at(position + 2), p.at(position), p.at(position + 1)} == match) begin
           if (start < 0)
             start = position;
           else
@@ -566,9 +577,44 @@ package oam_ref_pkg;
     int clear;
   } bin_job_t;
 
+  typedef struct {
+    bit [6:0] ctrl;
+    bit [23:0] node_id;
+    bit [23:0] node_wide_hi;
+    bit [31:0] node_wide_lo;
+    bit [15:0] if_id;
+    bit [23:0] match;
+  } config_t;
+
+  // a packet as the input took it, kept while it may still meet a configuration write
+  class packet_run;
+    packet p;
+    longint sop;
+    longint cycles[$];
+    longint eop_cycle;
+    bit next_idle;
+    bit gap;
+    int gap_beats;
+    bit split;
+  endclass
+
+  // what the pipe does with one packet under one configuration
+  class packet_outcome;
+    parse_result r;
+    expect_t slots[longint];
+    int counted[$];
+    bit traced;
+    bit binned;
+    bit time_known;
+    bit spill_drop;
+    longint job_last;
+  endclass
+
   // one pipe: configuration, counters and the packet transform
   class pipe_model;
     int number;
+    int window;
+    int latency;
     bit [6:0] ctrl;
     bit [23:0] node_id;
     bit [23:0] node_wide_hi;
@@ -576,6 +622,7 @@ package oam_ref_pkg;
     bit [15:0] if_id;
     bit [23:0] match;
     longint unsigned counter[COUNTER_FIRST:COUNTER_LAST];
+    longint unsigned counter_loose[COUNTER_FIRST:COUNTER_LAST];
     longint unsigned frame_err_loose;
     count_event_t history[int][$];
     hist_model hist;
@@ -606,13 +653,35 @@ package oam_ref_pkg;
 
     expect_t expected[longint];
     int probes_open;
+
+    // A configuration write is atomic. A packet in the pipe between its request and its
+    // acknowledge leaves wholly under the old or wholly under the new value, so such a
+    // packet whose outcomes differ gets the second outcome in alternative, beat by beat,
+    // under one group number. A counter that only one outcome counts is loose by one.
+    bit write_open;
+    config_t write_before;
+    config_t write_after;
+    longint write_closed;
+    packet_run recent[$];
+    expect_t alternative[longint];
+    int alternative_group[longint];
+    int groups;
+    string unfollowed;
+
+    // set by a test that reads the histogram itself after each packet
+    bit bins_by_bench;
     packet probe_packet[int];
     parse_result probe_result[int];
     longint probe_cycle[int];
     int probe_next;
 
-    function new(int pipe_number, tod_model shared_tod);
+    function new(int pipe_number, tod_model shared_tod, int window_bytes = WINDOW_BYTES);
       number = pipe_number;
+      window = window_bytes;
+      latency = window_latency(window_bytes);
+      groups = 0;
+      unfollowed = "";
+      bins_by_bench = 0;
       tod = shared_tod;
       hist = new();
       probe_next = 0;
@@ -632,8 +701,13 @@ package oam_ref_pkg;
       node_wide_lo = 0;
       if_id = 0;
       match = MATCH_RESET;
-      for (int a = COUNTER_FIRST; a <= COUNTER_LAST; a++)
+      for (int a = COUNTER_FIRST; a <= COUNTER_LAST; a++) begin
         counter[a] = 0;
+        counter_loose[a] = 0;
+      end
+      write_open = 0;
+      write_closed = -1;
+      recent.delete();
       history.delete();
       frame_err_loose = 0;
       hist.reset();
@@ -706,6 +780,54 @@ package oam_ref_pkg;
       return 1;
     endfunction
 
+    function config_t settings();
+      config_t c;
+      c.ctrl = ctrl;
+      c.node_id = node_id;
+      c.node_wide_hi = node_wide_hi;
+      c.node_wide_lo = node_wide_lo;
+      c.if_id = if_id;
+      c.match = match;
+      return c;
+    endfunction
+
+    function void restore(config_t c);
+      ctrl = c.ctrl;
+      node_id = c.node_id;
+      node_wide_hi = c.node_wide_hi;
+      node_wide_lo = c.node_wide_lo;
+      if_id = c.if_id;
+      match = c.match;
+    endfunction
+
+    // A configuration write is about to be requested. Packets that finished at the input
+    // but whose sop beat has not left yet may still take the new value.
+    function void config_requested(int address, bit [31:0] value, longint now);
+      write_before = settings();
+      write_register(address, value);
+      write_after = settings();
+      restore(write_before);
+      write_open = 1;
+      foreach (recent[i])
+        if (recent[i].sop + latency > now) begin
+          packet_outcome old_outcome;
+          packet_outcome new_outcome;
+          old_outcome = evaluate(recent[i], write_before);
+          new_outcome = evaluate(recent[i], write_after);
+          if (same_outcome(old_outcome, new_outcome)) begin
+          end else if (recent[i].split)
+            unfollowed = $sformatf("pipe %0d: packet with sop in cycle %0d met two configuration writes", number,
+                                   recent[i].sop);
+          else
+            split_after(recent[i], old_outcome, new_outcome);
+        end
+    endfunction
+
+    function void config_acknowledged(longint acknowledge);
+      write_open = 0;
+      write_closed = acknowledge;
+    endfunction
+
     // a CTRL write is about to be requested, so no bin is chosen until its cycles are known
     function void hold_bins();
       shift_hold = 1;
@@ -724,7 +846,7 @@ package oam_ref_pkg;
       foreach (shift_writes[i]) begin
         if (sop > shift_writes[i].acknowledge)
           choices = 8'd1 << shift_writes[i].value;
-        else if (last + LATENCY >= shift_writes[i].request)
+        else if (last + latency >= shift_writes[i].request)
           choices |= 8'd1 << shift_writes[i].value;
         else
           break;
@@ -734,7 +856,7 @@ package oam_ref_pkg;
 
     // updates of packets that have left the pipe by cycle now
     function void release_bins(longint now);
-      while (bin_jobs.size() != 0 && !shift_hold && bin_jobs[0].last + LATENCY < now) begin
+      while (bin_jobs.size() != 0 && !shift_hold && bin_jobs[0].last + latency < now) begin
         bin_job_t job;
         bit [7:0] choices;
         bit [15:0] allowed;
@@ -749,7 +871,7 @@ package oam_ref_pkg;
     endfunction
 
     // record bytes, and which of them carry time
-    function void build_record(packet p, parse_result r, longint sop_cycle, bit time_known, tod_t now,
+    function void build_record(packet p, parse_result r, config_t c, bit time_known, tod_t now,
                                ref bit [7:0] record[$], ref bit time_byte[$]);
       bit [63:0] field;
       record.delete();
@@ -762,8 +884,8 @@ package oam_ref_pkg;
         width = 4;
         timed = 0;
         case (b)
-          0: field = {32'h0, 2'b00, r.ttl, node_id};
-          1: field = {32'h0, 8'h00, p.meta[7:0], if_id};
+          0: field = {32'h0, 2'b00, r.ttl, c.node_id};
+          1: field = {32'h0, 8'h00, p.meta[7:0], c.if_id};
           2: begin
             field = {32'h0, now.sec[31:0]};
             timed = 1;
@@ -778,7 +900,7 @@ package oam_ref_pkg;
           end
           6: field = {32'h0, 8'h00, p.meta[31:8]};
           8: begin
-            field = {2'b00, r.ttl, node_wide_hi, node_wide_lo};
+            field = {2'b00, r.ttl, c.node_wide_hi, c.node_wide_lo};
             width = 8;
           end
         endcase
@@ -850,13 +972,49 @@ package oam_ref_pkg;
         e.beat.sop = k == 0;
         e.beat.data = current.beat_data(k);
         e.beat.meta = current.meta_of(k);
-        expected[open_cycles[k] + LATENCY] = e;
+        expected[open_cycles[k] + latency] = e;
       end
       open = 0;
     endfunction
 
     // the packet ended at eop; next_idle says whether the following input slot was idle
     function void finish(longint cycle, bit next_idle);
+      packet_run run;
+      packet_outcome outcome;
+      bit other;
+      config_t other_config;
+      run = new();
+      run.p = current;
+      run.sop = open_sop;
+      run.cycles = open_cycles;
+      run.eop_cycle = cycle;
+      run.next_idle = next_idle;
+      run.gap = gap;
+      run.gap_beats = gap_beats;
+      run.split = 0;
+      outcome = evaluate(run, settings());
+      apply(run, outcome);
+      other = 0;
+      if (write_open) begin
+        other = 1;
+        other_config = write_after;
+      end else if (run.sop <= write_closed) begin
+        other = 1;
+        other_config = write_before;
+      end
+      if (other) begin
+        packet_outcome second;
+        second = evaluate(run, other_config);
+        if (!same_outcome(outcome, second))
+          split_after(run, outcome, second);
+      end
+      while (recent.size() != 0 && recent[0].sop + latency < cycle)
+        void'(recent.pop_front());
+      recent.push_back(run);
+    endfunction
+
+    function packet_outcome evaluate(packet_run run, config_t c);
+      packet_outcome o;
       parse_result r;
       bit [7:0] out_bytes[$];
       bit ignore_byte[$];
@@ -865,31 +1023,24 @@ package oam_ref_pkg;
       int out_length;
       int in_beats;
       int out_beats;
-      bit spill_drop;
-      bit traced;
-      bit time_known;
       tod_t now;
-      int probe;
       packet p;
-      longint sop_cycle;
-      bin_job_t job;
-      bit binned;
-      binned = 0;
-      p = current;
-      sop_cycle = open_sop;
+      o = new();
+      p = run.p;
       r = new();
-      r.parse(p, match, ctrl[0]);
-      if (gap && gap_beats < 3) begin
+      r.parse(p, c.match, c.ctrl[0], window);
+      if (run.gap && run.gap_beats < window_beats(window)) begin
         r.decision = DECIDE_PASS;
         r.later = 0;
       end
+      o.r = r;
       if (r.later)
-        count(REG_OPT_LATER, sop_cycle);
+        o.counted.push_back(REG_OPT_LATER);
       case (r.decision)
-        DECIDE_MALFORMED: count(REG_MALFORMED, sop_cycle);
-        DECIDE_UNSUPPORTED: count(REG_TRACE_UNSUPPORTED, sop_cycle);
-        DECIDE_OVERFLOW: count(REG_TRACE_OVERFLOW, sop_cycle);
-        DECIDE_TRACED: count(REG_PKT_TRACED, sop_cycle);
+        DECIDE_MALFORMED: o.counted.push_back(REG_MALFORMED);
+        DECIDE_UNSUPPORTED: o.counted.push_back(REG_TRACE_UNSUPPORTED);
+        DECIDE_OVERFLOW: o.counted.push_back(REG_TRACE_OVERFLOW);
+        DECIDE_TRACED: o.counted.push_back(REG_PKT_TRACED);
         default: ;
       endcase
 
@@ -897,15 +1048,14 @@ package oam_ref_pkg;
         out_bytes.push_back(p.bytes[n]);
         ignore_byte.push_back(0);
       end
-      traced = r.decision == DECIDE_TRACED;
-      probe = -1;
+      o.traced = r.decision == DECIDE_TRACED;
       if (r.decision == DECIDE_OVERFLOW)
         out_bytes[r.start + 6] |= 8'h04;
-      if (traced) begin
-        time_known = tod.unique_value();
-        if (time_known)
-          now = tod.at(sop_cycle);
-        build_record(p, r, sop_cycle, time_known, now, record, time_byte);
+      if (o.traced) begin
+        o.time_known = tod.unique_value();
+        if (o.time_known)
+          now = tod.at(run.sop);
+        build_record(p, r, c, o.time_known, now, record, time_byte);
         out_bytes[15][5:0] += 6'(r.length / 4);
         out_bytes[r.start + 3][6:0] += 7'(r.length);
         out_bytes[r.start + 7][6:0] -= 7'(r.length / 4);
@@ -913,53 +1063,33 @@ package oam_ref_pkg;
           out_bytes.insert(r.start + 12, record[n]);
           ignore_byte.insert(r.start + 12, time_byte[n]);
         end
-        if (!time_known) begin
-          probe = probe_next++;
-          probe_packet[probe] = p;
-          probe_result[probe] = r;
-          probe_cycle[probe] = sop_cycle;
-          probes_open++;
-        end
-        binned = ctrl[1];
-        if (binned) begin
-          job.sop = sop_cycle;
-          job.delay = -1;
-          if (time_known || tod.known)
-            job.delay = transit_delay(time_known ? now.ns : tod.at(sop_cycle).ns, p.meta[63:32]);
-          job.found = hist.look(r.spi, job.set);
-          job.clear = clear_state(sop_cycle);
-        end
+        o.binned = c.ctrl[1];
       end
 
       out_length = out_bytes.size();
-      in_beats = open_cycles.size();
+      in_beats = run.cycles.size();
       out_beats = (out_length + 63) / 64;
-      spill_drop = out_beats > in_beats && !next_idle;
-      if (spill_drop)
-        count(REG_SPILL_DROP, cycle);
-      if (binned) begin
-        job.last = open_cycles[in_beats - 1] + (out_beats > in_beats && !spill_drop ? 1 : 0);
-        bin_jobs.push_back(job);
-      end
-      if (gap) begin
-        for (int n = gap_beats * 64; n < out_length; n++)
+      o.spill_drop = out_beats > in_beats && !run.next_idle;
+      o.job_last = run.cycles[in_beats - 1] + (out_beats > in_beats && !o.spill_drop ? 1 : 0);
+      if (run.gap) begin
+        for (int n = run.gap_beats * 64; n < out_length; n++)
           ignore_byte[n] = 1;
       end
 
-      for (int k = 0; k < in_beats || (k == in_beats && out_beats > in_beats && !spill_drop); k++) begin
+      for (int k = 0; k < in_beats || (k == in_beats && out_beats > in_beats && !o.spill_drop); k++) begin
         expect_t e;
         longint slot;
         bit last;
         e = '{default: 0};
         e.probe = -1;
-        last = spill_drop ? k == in_beats - 1 : k == out_beats - 1;
-        slot = k < in_beats ? open_cycles[k] + LATENCY : open_cycles[in_beats - 1] + 1 + LATENCY;
+        last = o.spill_drop ? k == in_beats - 1 : k == out_beats - 1;
+        slot = k < in_beats ? run.cycles[k] + latency : run.cycles[in_beats - 1] + 1 + latency;
         e.beat.valid = 1;
         e.beat.sop = k == 0;
         e.beat.eop = last;
-        e.beat.err = last && (spill_drop || gap);
+        e.beat.err = last && (o.spill_drop || run.gap);
         e.beat.meta = k < in_beats ? p.meta_of(k) : 64'h0;
-        if (last && !spill_drop)
+        if (last && !o.spill_drop)
           e.beat.empty = 6'(64 * out_beats - out_length);
         for (int n = 0; n < 64; n++) begin
           int index;
@@ -970,12 +1100,96 @@ package oam_ref_pkg;
           end else
             e.data_ignore[n] = 1;
         end
-        if (k == 0) begin
-          e.probe = probe;
-          e.traced = traced;
-        end
-        expected[slot] = e;
+        if (k == 0)
+          e.traced = o.traced;
+        o.slots[slot] = e;
       end
+      return o;
+    endfunction
+
+    // counters, probe, histogram update and expected beats of the outcome
+    function void apply(packet_run run, packet_outcome o);
+      foreach (o.counted[i])
+        count(o.counted[i], run.sop);
+      if (o.spill_drop)
+        count(REG_SPILL_DROP, run.eop_cycle);
+      if (o.traced && !o.time_known) begin
+        int probe;
+        probe = probe_next++;
+        probe_packet[probe] = run.p;
+        probe_result[probe] = o.r;
+        probe_cycle[probe] = run.sop;
+        probes_open++;
+        o.slots[run.cycles[0] + latency].probe = probe;
+      end
+      if (o.binned && !bins_by_bench) begin
+        bin_job_t job;
+        job.sop = run.sop;
+        job.delay = -1;
+        if (o.time_known || tod.known)
+          job.delay = transit_delay(tod.at(run.sop).ns, run.p.meta[63:32]);
+        job.found = hist.look(o.r.spi, job.set);
+        job.clear = clear_state(run.sop);
+        job.last = o.job_last;
+        bin_jobs.push_back(job);
+      end
+      foreach (o.slots[slot])
+        expected[slot] = o.slots[slot];
+    endfunction
+
+    function bit same_outcome(packet_outcome a, packet_outcome b);
+      if (a.slots.size() != b.slots.size() || a.counted.size() != b.counted.size() || a.spill_drop != b.spill_drop ||
+          a.binned != b.binned)
+        return 0;
+      foreach (a.counted[i])
+        if (a.counted[i] != b.counted[i])
+          return 0;
+      foreach (a.slots[slot])
+        if (!b.slots.exists(slot) || a.slots[slot].beat != b.slots[slot].beat ||
+            a.slots[slot].data_ignore != b.slots[slot].data_ignore)
+          return 0;
+      return 1;
+    endfunction
+
+    // first was applied; second becomes the packet's alternative outcome
+    function void split_after(packet_run run, packet_outcome first, packet_outcome second);
+      int tally[int];
+      expect_t idle_slot;
+      if ((first.traced && !first.time_known) || (second.traced && !second.time_known))
+        unfollowed = $sformatf("pipe %0d: configuration write met a probe packet (sop in cycle %0d)", number, run.sop);
+      if (first.binned != second.binned && !bins_by_bench)
+        unfollowed = $sformatf("pipe %0d: configuration write changes whether the packet with sop in cycle %0d is binned",
+                               number, run.sop);
+      run.split = 1;
+      groups++;
+
+      foreach (first.counted[i])
+        tally[first.counted[i]] = (tally.exists(first.counted[i]) ? tally[first.counted[i]] : 0) + 1;
+      if (first.spill_drop)
+        tally[REG_SPILL_DROP] = (tally.exists(REG_SPILL_DROP) ? tally[REG_SPILL_DROP] : 0) + 1;
+      foreach (second.counted[i])
+        tally[second.counted[i]] = (tally.exists(second.counted[i]) ? tally[second.counted[i]] : 0) - 1;
+      if (second.spill_drop)
+        tally[REG_SPILL_DROP] = (tally.exists(REG_SPILL_DROP) ? tally[REG_SPILL_DROP] : 0) - 1;
+      foreach (tally[address])
+        if (tally[address] > 0) begin
+          counter[address] -= tally[address];
+          counter_loose[address] += tally[address];
+        end else if (tally[address] < 0)
+          counter_loose[address] += -tally[address];
+
+      idle_slot = '{default: 0};
+      idle_slot.probe = -1;
+      foreach (first.slots[slot]) begin
+        alternative[slot] = second.slots.exists(slot) ? second.slots[slot] : idle_slot;
+        alternative_group[slot] = groups;
+      end
+      foreach (second.slots[slot])
+        if (!first.slots.exists(slot)) begin
+          expected[slot] = idle_slot;
+          alternative[slot] = second.slots[slot];
+          alternative_group[slot] = groups;
+        end
     endfunction
 
     function int clear_state(longint sop_cycle);
@@ -1003,6 +1217,13 @@ package oam_ref_pkg;
           expected[slot].probe = -1;
       foreach (slots[i])
         expected.delete(slots[i]);
+      foreach (alternative[slot])
+        if (slot > limit) begin
+          alternative.delete(slot);
+          alternative_group.delete(slot);
+        end
+      recent.delete();
+      write_open = 0;
       probe_packet.delete();
       probe_result.delete();
       probes_open = 0;
@@ -1015,8 +1236,8 @@ package oam_ref_pkg;
     // output slots before this cycle have their final expectation
     function longint horizon(longint now);
       if (open || waiting_eop_next)
-        return open_sop + LATENCY;
-      return now + 1 + LATENCY;
+        return open_sop + latency;
+      return now + 1 + latency;
     endfunction
 
     // the packet input is quiet and every packet has left the model

@@ -189,6 +189,11 @@ module oam_stamper_tb;
   } seen_t;
   seen_t observed[4][$];
 
+  // alternative outcomes of the packet now leaving each pipe: bit 0 the expected one, bit 1
+  // the alternative, narrowed beat by beat
+  int open_group[4] = '{0, 0, 0, 0};
+  bit [1:0] viable[4];
+
   function automatic void fail(string message);
     errors++;
     $error("%s (cycle %0d, %0t)", message, cycle, $time);
@@ -278,18 +283,11 @@ module oam_stamper_tb;
     end
   endfunction
 
-  function automatic void compare(int p, seen_t s);
-    expect_t e;
+  // the first field in which a beat differs from its expectation, with the first data byte
+  function automatic string difference(int p, seen_t s, expect_t e, output string detail);
     beat_t want;
     bit [511:0] mask;
     string field;
-    if (model[p].expected.exists(s.cycle)) begin
-      e = model[p].expected[s.cycle];
-      model[p].expected.delete(s.cycle);
-    end else begin
-      e = '{default: 0};
-      e.probe = -1;
-    end
     want = e.beat;
     mask = '1;
     if (e.data_ignore != 0)
@@ -311,8 +309,8 @@ module oam_stamper_tb;
       field = "meta";
     else if (want.valid && (s.beat.data & mask) !== (want.data & mask))
       field = "data";
+    detail = "";
     if (field != "") begin
-      string detail;
       detail = $sformatf("pipe %0d output cycle %0d: %s differs; expected v%0d s%0d e%0d err%0d empty %0d meta %h, seen v%0d s%0d e%0d err%0d empty %0d meta %h",
                          p, s.cycle, field, want.valid, want.sop, want.eop, want.err, want.empty, want.meta,
                          s.beat.valid, s.beat.sop, s.beat.eop, s.beat.err, s.beat.empty, s.beat.meta);
@@ -323,8 +321,58 @@ module oam_stamper_tb;
                                         byte_of(s.beat.data, n))};
             break;
           end
-      fail(detail);
     end
+    return field;
+  endfunction
+
+  function automatic void compare(int p, seen_t s);
+    expect_t e;
+    string field;
+    string detail;
+    if (model[p].expected.exists(s.cycle)) begin
+      e = model[p].expected[s.cycle];
+      model[p].expected.delete(s.cycle);
+    end else begin
+      e = '{default: 0};
+      e.probe = -1;
+    end
+    field = difference(p, s, e, detail);
+
+    // a packet that met a configuration write matches one of its two outcomes in every beat
+    if (model[p].alternative.exists(s.cycle)) begin
+      expect_t other;
+      string other_field;
+      string other_detail;
+      int group;
+      other = model[p].alternative[s.cycle];
+      group = model[p].alternative_group[s.cycle];
+      model[p].alternative.delete(s.cycle);
+      model[p].alternative_group.delete(s.cycle);
+      if (group != open_group[p]) begin
+        open_group[p] = group;
+        viable[p] = 2'b11;
+      end
+      other_field = difference(p, s, other, other_detail);
+      viable[p] &= {other_field == "", field == ""};
+      if (viable[p] == 2'b10) begin
+        e = other;
+        field = "";
+      end else if (viable[p] == 2'b01)
+        field = "";
+      else if (viable[p] == 2'b00) begin
+        if (field == "") begin
+          field = other_field;
+          detail = {other_detail, " (the packet's earlier beats took the other value of a configuration write)"};
+        end else if (other_field == "")
+          detail = {detail, " (the packet's earlier beats took the value of the expectation; the other value of a configuration write would match this beat)"};
+        else
+          detail = {detail, "; under the other value of a configuration write: ", other_detail};
+        viable[p] = 2'b11;
+      end else
+        field = "";
+    end
+    if (field != "")
+      fail(detail);
     if (s.beat.valid && field == "" && s.cycle > down_edge && s.cycle <= down_until[p])
       entry_beats[p]++;
     if (e.probe >= 0)
@@ -522,10 +570,16 @@ module oam_stamper_tb;
   endtask
 
   task automatic pipe_write(int p, int address, bit [31:0] value);
+    bit configuration;
+    configuration = address >= REG_CTRL && address <= REG_MATCH;
     if (address == REG_CTRL)
       model[p].hold_bins();
+    if (configuration)
+      model[p].config_requested(address, value, cycle);
     reg_write(pipe_address(p, address), value);
     model[p].write_register(address, value);
+    if (configuration)
+      model[p].config_acknowledged(access_ack_cycle);
     if (address == REG_CTRL)
       model[p].ctrl_written(access_req_cycle, access_ack_cycle);
     if (address >= REG_TABLE && address < REG_TABLE + 'h200)
@@ -837,7 +891,16 @@ module oam_stamper_tb;
       check_read(pipe_address(p, 'h007), 0, $sformatf("pipe %0d unused address", p));
       check_read(pipe_address(p, 'h0FF), 0, $sformatf("pipe %0d unused address", p));
       for (int a = COUNTER_FIRST; a <= REG_SPILL_DROP; a++)
-        pipe_check(p, a, $urandom_range(1));
+        if (model[p].counter_loose[a] == 0)
+          pipe_check(p, a, $urandom_range(1));
+        else begin
+          reg_read(pipe_address(p, a), value);
+          if (value < model[p].counter[a] || value > model[p].counter[a] + model[p].counter_loose[a])
+            fail($sformatf("pipe %0d register %h: read %0d, expected %0d (up to %0d more after configuration writes in traffic)",
+                           p, a, value, model[p].counter[a], model[p].counter_loose[a]));
+        end
+      if (model[p].unfollowed != "")
+        fail({"the bench cannot follow this outcome: ", model[p].unfollowed});
       reg_read(pipe_address(p, REG_FRAME_ERR), value);
       if (value < model[p].counter[REG_FRAME_ERR] || value > model[p].counter[REG_FRAME_ERR] + model[p].frame_err_loose)
         fail($sformatf("pipe %0d FRAME_ERR %0d, expected %0d (up to %0d more)", p, value, model[p].counter[REG_FRAME_ERR],

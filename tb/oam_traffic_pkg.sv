@@ -182,7 +182,7 @@ package oam_traffic_pkg;
     function bit has_option(int p, packet pk);
       parse_result r;
       r = new();
-      r.parse(pk, model[p].match, model[p].ctrl[0]);
+      r.parse(pk, model[p].match, model[p].ctrl[0], model[p].window);
       return r.start >= 0;
     endfunction
 
