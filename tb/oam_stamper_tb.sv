@@ -1237,8 +1237,223 @@ module oam_stamper_tb;
     tlv_chains();
     cut_options();
     keys_past_end();
+    zero_match_past_end();
+    node_writes_meet_packets();
+    match_writes_meet_packets();
     for (int q = 0; q < 4; q++)
       tx.random_mix(q, 10);
+  endtask
+
+  // Configuration writes against one packet, in the spirit of the interface rule that a write
+  // is atomic: the packet leaves wholly under the old or wholly under the new value. The
+  // write's path through the register crossing is not assumed. Each trial waits for a reg_clk
+  // edge, puts the packet's sop on the north pins lead cycles later and requests the write at
+  // the following edge, and the sweep of lead is wider than the crossing, so that the write
+  // reaches the pipe in every cycle of the packet's passage in some trial. Each lead is tried
+  // twice, writing the two values in turn, so that each direction meets each cycle.
+  localparam int SWEEP_LEADS = 24;
+  localparam int SWEEP_TRIALS = 2 * SWEEP_LEADS;
+
+  int sweep_met;
+  longint sweep_lead_min = NEVER;
+  longint sweep_lead_max = -NEVER;
+  longint sweep_access_max = 0;
+
+  task automatic write_meets_packet(int p, int address, bit [31:0] value, packet pk, int lead, int delay = -1);
+    bit done;
+    longint sop;
+    wait_inputs_sent();
+    core_cycles(LATENCY + 4);
+    reg_edge();
+    tx.idle(p, lead);
+    sop = cycle + 1 + lead;
+    if (delay >= 0)
+      pk.meta[63:32] = tx.ingress_for(delay, tx.plan[p].size());
+    tx.send(p, pk, 1);
+    done = 0;
+    fork
+      begin
+        pipe_write(p, address, value);
+        done = 1;
+      end
+    join_none
+    wait (done);
+    if (sop + LATENCY >= access_req_cycle && sop <= access_ack_cycle)
+      sweep_met++;
+    if (sop - access_req_cycle < sweep_lead_min)
+      sweep_lead_min = sop - access_req_cycle;
+    if (sop - access_req_cycle > sweep_lead_max)
+      sweep_lead_max = sop - access_req_cycle;
+    if (access_ack_cycle - access_req_cycle > sweep_access_max)
+      sweep_access_max = access_ack_cycle - access_req_cycle;
+  endtask
+
+  // the sweep is only of use if packets were in the pipe while their writes were in flight
+  task automatic sweep_check(string what, int trials);
+    $display("%s: %0d of %0d packets in the pipe during their write, sop %0d to %0d cycles after the request, acknowledge within %0d",
+             what, sweep_met, trials, sweep_lead_min, sweep_lead_max, sweep_access_max);
+    if (sweep_met < trials / 2)
+      fail($sformatf("%s: only %0d of %0d packets were in the pipe while their write was in flight", what, sweep_met,
+                     trials));
+    sweep_met = 0;
+    sweep_lead_min = NEVER;
+    sweep_lead_max = -NEVER;
+    sweep_access_max = 0;
+  endtask
+
+  // a two-beat packet whose option at start carries trace type, so that a node ID field of the
+  // record straddles bytes 63 and 64
+  function automatic packet straddling_packet(int p, int start, bit [23:0] trace_type);
+    option_plan o;
+    packet pk;
+    o = tx.plan_for(p, 90 + $urandom_range(30), 8);
+    o.trace_type = trace_type;
+    o.lead.delete();
+    o.lead.push_back(start - 26);
+    o.ttl = 6'($urandom);
+    o.remaining = 8 + $urandom_range(20);
+    pk = tx.build(o, p);
+    pk.meta = {tx.ingress_for(tx.random_delay(), tx.plan[p].size()), 24'($urandom), 8'($urandom)};
+    return pk;
+  endfunction
+
+  // NODE_ID with the option at byte 50 (bits 0 and 3, record bytes 62 to 69), and each half of
+  // the wide node ID with the option at 50 and 46 (bit 8), so that the written field spans the
+  // two beats
+  task automatic node_writes_meet_packets();
+    localparam int P = 1;
+    int addresses[3];
+    int starts[3];
+    bit [23:0] kinds[3];
+    bit [31:0] values[3][2];
+    addresses = '{REG_NODE_ID, REG_NODE_ID_WIDE_HI, REG_NODE_ID_WIDE_LO};
+    starts = '{50, 50, 46};
+    kinds = '{24'h900000, 24'h008000, 24'h008000};
+    values = '{'{32'h9C09D1, 32'h63F62E}, '{32'h9C09D1, 32'h63F62E}, '{32'h9C09D1E7, 32'h63F62E18}};
+    foreach (addresses[i]) begin
+      drain();
+      pipe_write(P, addresses[i], values[i][0]);
+      for (int trial = 0; trial < SWEEP_TRIALS; trial++)
+        write_meets_packet(P, addresses[i], values[i][(trial + 1) % 2], straddling_packet(P, starts[i], kinds[i]),
+                           trial / 2);
+      sweep_check($sformatf("pipe %0d register %h written in packets", P, addresses[i]), SWEEP_TRIALS);
+    end
+    drain();
+  endtask
+
+  function automatic int put_option(packet pk, int at, bit [23:0] key, bit [23:0] trace_type);
+    pk.bytes[at] = key[15:8];
+    pk.bytes[at + 1] = key[7:0];
+    pk.bytes[at + 2] = key[23:16];
+    pk.bytes[at + 3] = {1'($urandom), 7'd8};
+    pk.bytes[at + 4] = 8'($urandom);
+    pk.bytes[at + 5] = 8'($urandom);
+    pk.bytes[at + 6] = {5'(record_length(trace_type) / 4), 3'b000};
+    pk.bytes[at + 7] = {1'b0, 7'(8 + $urandom_range(20))};
+    pk.bytes[at + 8] = trace_type[23:16];
+    pk.bytes[at + 9] = trace_type[15:8];
+    pk.bytes[at + 10] = trace_type[7:0];
+    pk.bytes[at + 11] = 8'($urandom);
+    return at + 12;
+  endfunction
+
+  // one option for each key, the first at byte 22 and the second in beat 1, both traceable
+  function automatic packet two_key_packet(int p, int length, bit [23:0] first_key, bit [23:0] first_type, int second_at,
+                                           bit [23:0] second_key, bit [23:0] second_type);
+    packet pk;
+    int position;
+    pk = tx.new_packet(length < 300 ? 300 : length, p);
+    tx.put_nsh(pk, 0, 6'($urandom), tx.spi_for(p, $urandom_range(5)));
+    position = put_option(pk, 22, first_key, first_type);
+    position = tx.put_tlv(pk, position, 16'h0100, 8'h22, second_at - position - 4);
+    position = put_option(pk, position, second_key, second_type);
+    position = tx.put_tlv(pk, position, 16'h0200, 8'h33, 4);
+    pk.bytes[15][5:0] = 6'((position - 14) / 4);
+    pk.set_length(length);
+    pk.meta[63:32] = tx.ingress_for(tx.random_delay(), tx.plan[p].size());
+    return pk;
+  endfunction
+
+  // MATCH between the reset key and another, against packets that hold an option for each.
+  // Under either value exactly one TLV matches, so every packet is stamped once and none
+  // counts OPT_LATER. The second option lies in beat 1, at byte 70 after an 8-byte record or at
+  // byte 118 after a 24-byte one, so that the walk of a later beat meets the other value.
+  task automatic match_writes_meet_packets();
+    localparam int P = 1;
+    localparam bit [23:0] OTHER_KEY = 24'h5B5A5A;
+    bit [23:0] saved;
+    bit [23:0] keys[2];
+    bit [31:0] later_before;
+    saved = model[P].match;
+    keys = '{MATCH_RESET, OTHER_KEY};
+    drain();
+    pipe_write(P, REG_MATCH, keys[0]);
+    reg_read(pipe_address(P, REG_OPT_LATER), later_before);
+    for (int layout = 0; layout < 2; layout++) begin
+      for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+        packet pk;
+        if (layout == 0)
+          pk = two_key_packet(P, 150, keys[0], 24'hC00000, 70, keys[1], 24'hC00000);
+        else
+          pk = two_key_packet(P, 246, keys[1], 24'hFA0000, 118, keys[0], 24'h800000);
+        write_meets_packet(P, REG_MATCH, keys[(trial + 1) % 2], pk, trial / 2);
+      end
+      sweep_check($sformatf("pipe %0d MATCH written in packets", P), SWEEP_TRIALS);
+      drain();
+      if (model[P].match != keys[0])
+        pipe_write(P, REG_MATCH, keys[0]);
+    end
+    drain();
+    check_read(pipe_address(P, REG_OPT_LATER), later_before, $sformatf("pipe %0d OPT_LATER after MATCH writes in packets", P));
+    pipe_write(P, REG_MATCH, saved);
+  endtask
+
+  // With MATCH = 0 a TLV walk that ends exactly where the packet ends points at the unused
+  // bytes of the last beat, which are no part of the packet and hold no TLV, whatever they
+  // carry. A 30-byte packet with one 4-byte TLV passes with PKT_IN alone, and a 42-byte one
+  // with an option for class 0 type 0 ahead of that TLV is stamped without OPT_LATER.
+  task automatic zero_match_past_end();
+    bit [23:0] saved[4];
+    for (int p = 0; p < 4; p++) begin
+      saved[p] = model[p].match;
+      pipe_write(p, REG_MATCH, 24'h000000);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int fill = 0; fill < 3; fill++)
+        for (int optioned = 0; optioned < 2; optioned++) begin
+          option_plan o;
+          packet pk;
+          int length;
+          o = tx.plan_for(p, 0, 8);
+          o.lead.delete();
+          if (optioned) begin
+            o.tail = 1;
+            length = 42;
+          end else begin
+            o.option = 0;
+            o.lead.push_back(4);
+            o.lead_key.push_back(24'h111111);
+            length = 30;
+          end
+          o.length = length;
+          pk = tx.build(o, p);
+          if (optioned) begin
+            pk.bytes[34] = 8'h11;
+            pk.bytes[35] = 8'h11;
+            pk.bytes[36] = 8'h11;
+          end
+          for (int n = length; n < pk.bytes.size(); n++)
+            pk.bytes[n] = fill == 0 ? 8'h00 : fill == 1 ? 8'hFF : 8'($urandom);
+          pk.meta[63:32] = tx.ingress_for(tx.random_delay(), tx.plan[p].size());
+          tx.send(p, pk, 1);
+        end
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      pipe_check(p, REG_MALFORMED);
+      pipe_check(p, REG_OPT_LATER);
+      pipe_check(p, REG_PKT_TRACED);
+      pipe_write(p, REG_MATCH, saved[p]);
+    end
   endtask
 
   // a traced packet whose option follows TLVs of the given value lengths
@@ -1838,6 +2053,72 @@ module oam_stamper_tb;
       load_spare_entry(p, scale_spi(p), SCALE_SET);
     bin_scale_boundaries();
     bin_scale_in_traffic();
+    ctrl_writes_meet_packets();
+  endtask
+
+  // CTRL between 0x51 (stamping, no binning, shift 5) and 0x23 (binning, shift 2) against one
+  // stamped packet of 8,192 to 16,383 ns, in trials as for the other configuration writes.
+  // Under 0x51 the packet is not binned and under 0x23 it counts in bin 11, never in bin 8,
+  // which is the scale of one value under the enable of the other. Then CTRL between 0x01 and
+  // 0x02 while stamped packets stream: no packet is both stamped and binned under either.
+  localparam int CONFIG_SET = 230;
+
+  task automatic ctrl_writes_meet_packets();
+    localparam int P = 1;
+    bit [23:0] spi;
+    bit [31:0] values[2];
+    bit [31:0] count_before[2];
+    bit [31:0] count_after[2];
+    int scale_bins[2];
+    int stream_set;
+    bit [31:0] stream_before;
+    spi = {8'hC3, 8'h3C, 8'(P)};
+    load_spare_entry(P, spi, CONFIG_SET);
+    values = '{32'h51, 32'h23};
+    scale_bins = '{8, 11};
+    drain();
+    pipe_write(P, REG_CTRL, values[0]);
+    model[P].bins_by_bench = 1;
+    foreach (scale_bins[i])
+      reg_read(pipe_address(P, REG_HIST + 16 * CONFIG_SET + scale_bins[i]), count_after[i]);
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      bit [31:0] value;
+      int delay;
+      int lead;
+      count_before = count_after;
+      value = values[(trial + 1) % 2];
+      lead = trial / 2;
+      delay = 8192 + 64 + $urandom_range(8191 - 128);
+      write_meets_packet(P, REG_CTRL, value, tx.short_traced(P, 8, 0, spi, delay), lead, delay);
+      drain();
+      foreach (scale_bins[i]) begin
+        reg_read(pipe_address(P, REG_HIST + 16 * CONFIG_SET + scale_bins[i]), count_after[i]);
+        model[P].hist.preload(CONFIG_SET, scale_bins[i], count_after[i]);
+      end
+      if (count_after[0] != count_before[0] || count_after[1] - count_before[1] > 1)
+        fail($sformatf("pipe %0d: CTRL written %h in a packet (lead %0d): bin 8 counted %0d and bin 11 %0d, expected no count or one in bin 11",
+                       P, value, lead, count_after[0] - count_before[0], count_after[1] - count_before[1]));
+    end
+    model[P].bins_by_bench = 0;
+    sweep_check($sformatf("pipe %0d CTRL written in packets", P), SWEEP_TRIALS);
+
+    stream_set = 16 * P + 2;
+    reg_read(pipe_address(P, REG_HIST + 16 * stream_set + 9), stream_before);
+    pipe_write(P, REG_CTRL, 32'h01);
+    for (int n = 0; n < 600; n++)
+      tx.send(P, tx.short_traced(P, 8, 0, tx.spi_for(P, 2), tx.delay_in_bin(9)), 1);
+    core_cycles(20);
+    for (int n = 0; n < 8; n++) begin
+      // the next write waits until every packet that met this one has left
+      pipe_write(P, REG_CTRL, n % 2 == 0 ? 32'h02 : 32'h01);
+      core_cycles(LATENCY + 4 + n % 3);
+    end
+    if (tx.plan[P].size() == 0)
+      fail("the CTRL writes outlasted the stream of stamped packets");
+    drain();
+    check_read(pipe_address(P, REG_HIST + 16 * stream_set + 9), stream_before,
+               $sformatf("pipe %0d bin 9 of set %0d after CTRL flips between 0x01 and 0x02", P, stream_set));
+    pipe_write(P, REG_CTRL, 32'h03);
   endtask
 
   task automatic test_framing();
