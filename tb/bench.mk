@@ -41,3 +41,37 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	done; \
 	printf 'all runs %d ms\n' $$total; \
 	exit $$failed
+
+# The partition at other parse windows, against the reference model at the same window. The
+# sign-off bench runs the top at its one window, so this target builds oam_pipe alone.
+WINDOW_TOP := oam_window_tb
+WINDOW_DIR ?= build/window
+WINDOWS ?= 160 190
+WINDOW_SOURCES := rtl/clock_gate.sv rtl/sram_256x128.sv rtl/sram_256x34.sv rtl/histogram.sv rtl/pipe_regs.sv \
+	rtl/pipe_input.sv rtl/pipe_parser.sv rtl/record_builder.sv rtl/realigner.sv rtl/oam_pipe.sv \
+	sim/fakeram_256x128.sv sim/fakeram7_256x34.sv sim/ICGx1_ASAP7_75t_R.sv \
+	tb/oam_ref_pkg.sv tb/oam_traffic_pkg.sv tb/oam_window_tb.sv
+
+$(WINDOW_DIR)/%/obj/$(WINDOW_TOP): $(WINDOW_SOURCES) tb/bench.mk
+	@mkdir -p $(WINDOW_DIR)/$*
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+		--top-module $(WINDOW_TOP) -GWINDOW=$* -j $(BENCH_THREADS) --Mdir $(WINDOW_DIR)/$*/obj -o $(WINDOW_TOP) \
+		$(WINDOW_SOURCES) > $(WINDOW_DIR)/$*/build.log 2>&1 || (tail -40 $(WINDOW_DIR)/$*/build.log; false)
+
+.PHONY: bench-window
+bench-window: $(foreach window,$(WINDOWS),$(WINDOW_DIR)/$(window)/obj/$(WINDOW_TOP))
+	@failed=0; \
+	for window in $(WINDOWS); do \
+		start=$$(date +%s%N); \
+		$(WINDOW_DIR)/$$window/obj/$(WINDOW_TOP) $(BENCH_START) > $(WINDOW_DIR)/$$window/run.log 2>&1; \
+		status=$$?; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		verdict=$$(grep -v -e '^- ' $(WINDOW_DIR)/$$window/run.log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(WINDOW_DIR)/$$window/run.log; then \
+			printf 'window %-4s pass %6d ms\n' $$window $$milliseconds; \
+		else \
+			printf 'window %-4s FAIL %6d ms\n' $$window $$milliseconds; failed=1; \
+			grep -m 6 -e '%Error' $(WINDOW_DIR)/$$window/run.log | sed 's/^/    /'; \
+		fi; \
+	done; \
+	exit $$failed
