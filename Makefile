@@ -40,7 +40,7 @@ all: handoff
 # Steps run side by side in waves; a later wave needs what an earlier one built. The top's
 # early check reads the top placement that the floorplan checks make, so it runs after them.
 CI_WAVE_1 := ci-lock ci-pipe-function ci-top-function ci-pipe-place
-CI_WAVE_2 := ci-pipe-equiv ci-pipe-early ci-floorplan
+CI_WAVE_2 := ci-pipe-equiv ci-pipe-early ci-floorplan ci-bench-window
 CI_WAVE_3 := ci-top-early
 CI_STEPS := $(CI_WAVE_1) $(CI_WAVE_2) $(CI_WAVE_3)
 CI_JOBS ?= 6
@@ -67,7 +67,7 @@ ci-force:
 # sign-off
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 SIGNOFF_CORES ?= 8
-.PHONY: ci-lock ci-pipe-function ci-top-function ci-pipe-early ci-top-early
+.PHONY: ci-lock ci-pipe-function ci-top-function ci-pipe-early ci-top-early ci-bench-window
 ci-lock:
 	signoff lock
 
@@ -76,6 +76,9 @@ ci-pipe-function:
 
 ci-top-function:
 	signoff run signoff/oam_stamper.toml --only $(SIGNOFF_FUNCTION),coverage -j $(SIGNOFF_CORES) --out build/signoff/top_function
+
+# the partition at parse windows other than the built one, against the model
+ci-bench-window: bench-window
 
 ci-pipe-early: build/pipe/place.def
 	signoff run signoff/oam_pipe.toml --early build/pipe/place.def -j $(SIGNOFF_CORES)
