@@ -960,12 +960,15 @@ Run                         Content
                             activity for power
 ``+test=formats``           packet formats, every trace type, the option behind 26 empty TLVs at byte 126
                             and behind mixed-length TLVs, later options, malformed, unsupported and
-                            overflow options, the update condition
+                            overflow options, the update condition, ``NODE_ID``, ``NODE_ID_WIDE_HI``,
+                            ``NODE_ID_WIDE_LO`` and ``MATCH`` written while a packet passes, and
+                            ``MATCH`` = 0 against a TLV whose next start lies past the packet's end
 ``+test=histogram``         table loads, counts past 2 in one bin, ``HIST_CLEAR`` and the forwarding
                             register, back-to-back traced packets on one SRAM, software against updates,
                             every bin shift s on both sides of its lowest and highest bin boundary, at
-                            2^s - 1 ns and at the largest delay, and ``bin_shift`` written in a stream
-                            of traced packets
+                            2^s - 1 ns and at the largest delay, ``bin_shift`` written in a stream
+                            of traced packets, and ``CTRL`` written while a packet passes and flipped
+                            between ``stamp_en`` and ``hist_en`` in a stream of traced packets
 ``+test=framing``           gaps, stray beats, ``sop`` inside a packet, the spill beat with and without
                             its idle cycle
 ``+test=time``              time-of-day increment, load and adjustment against packets in flight
@@ -983,6 +986,11 @@ Run                         Content
 ``+test=counters``          the event counters past 2^17 on pipe W1, from short traced packets sent back to
                             back, so that the spill beats are dropped and counted
 ==========================  =============================================================================
+
+The bench builds the top at its one window of 128 bytes. ``make bench-window`` builds
+``oam_pipe`` alone (top ``oam_window_tb``) at the windows of ``WINDOWS``, 160 and 190
+bytes by default, where the record and at 190 the option header reach beat 3, and checks
+every output beat, the latency and the counters against the model at the same window.
 
 The project's own RTL runs take the clock gate cell from its model
 (``sim/ICGx1_ASAP7_75t_R.sv``, with the cell's ports and its latch), and the sign-off
