@@ -72,15 +72,23 @@ check-bad-inputs: | $(CHECKS)
 # static IR drop per rail through both levels, from the sign-off runs' voltage files
 IR_TOP_DIR ?= build/signoff/oam_stamper/ir
 IR_PIPE_DIR ?= build/signoff/oam_pipe/ir
-IR_LIMITS := --limit VDD=3 --limit VSS=3 --limit VDDPLL=2:top --ground VSS
+# each rail 3% through both levels, of which the top's grid 2% and the partition's 1%
+IR_LIMITS := --limit VDD=3 --limit VSS=3 --share VDD=2:1 --share VSS=2:1 --limit VDDPLL=2:top --ground VSS
 
 .PHONY: ir-total ir-bad-input
 ir-total:
 	python3 scripts/ir_total.py --top $(IR_TOP_DIR) --block $(IR_PIPE_DIR) \
 		--instances u_pipe_w2,u_pipe_w1,u_pipe_e1,u_pipe_e2 $(IR_LIMITS)
 
-# a partition whose own drop takes the sum over the limit
+# a partition whose own drop takes the sum over the limit, and a top grid over its share
+# with the sum within the limit
 ir-bad-input:
+	@mkdir -p build
 	if python3 scripts/ir_total.py --top tests/cases/ir_sum/top --block tests/cases/ir_sum/partition \
 		--instances u_pipe_w2,u_pipe_e1 --limit VDD=3 --limit VSS=3 --ground VSS; then exit 1; fi
-	@echo "the IR sum failed on its bad input"
+	if python3 scripts/ir_total.py --top tests/cases/ir_share/top --block tests/cases/ir_share/partition \
+		--instances u_pipe_w2,u_pipe_e1 --limit VSS=3 --share VSS=2:1 --ground VSS > build/ir_share_bad.log; \
+		then cat build/ir_share_bad.log; exit 1; fi
+	grep '^check ir/VSS: PASS' build/ir_share_bad.log
+	grep '^check ir/VSS/top: FAIL' build/ir_share_bad.log
+	@echo "the IR sum and the top's share failed on their bad inputs"

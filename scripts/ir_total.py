@@ -3,7 +3,8 @@
 The top's analysis gives each hardened partition one voltage, at the node where its current
 enters, and the partition's own analysis gives its drop behind ideal pins. The two add. The
 worst of that sum over the partition instances, and of the top's own worst cell, is checked
-against the rail's limit in percent of the supply.
+against the rail's limit in percent of the supply. With --share, the top's own worst drop and
+the partition's own worst drop are also held to their shares of that limit.
 """
 
 import argparse
@@ -50,12 +51,21 @@ def main():
     parser.add_argument("--block", required=True, help="the partition's folder of voltage files")
     parser.add_argument("--instances", required=True, help="comma-separated partition instances")
     parser.add_argument("--limit", action="append", required=True, help="NET=PERCENT, with NET=PERCENT:top for a rail of the top alone")
+    parser.add_argument("--share", action="append", default=[], help="NET=TOP:PARTITION, each level's own share in percent")
     parser.add_argument("--ground", action="append", default=[], help="nets at ground")
     args = parser.parse_args()
 
     supply = supply_volts(args.top)
     block_supply = supply_volts(args.block)
     instances = args.instances.split(",")
+    shares = {}
+    for share in args.share:
+        net, _, bounds = share.partition("=")
+        try:
+            top_share, block_share = (float(bound) for bound in bounds.split(":"))
+        except ValueError:
+            sys.exit(f"check ir/{net}: FAIL unreadable share {share}")
+        shares[net] = (top_share, block_share)
     failed = 0
     for limit in args.limit:
         net, _, bound = limit.partition("=")
@@ -81,10 +91,22 @@ def main():
             text += (f"; through {inst} {100 * seen[inst] / supply:.3f}% + partition {100 * block_worst / block_supply:.3f}%"
                      f" at {block_name} = {100 * through / supply:.3f}%")
             total = max(total, through)
+            if net in shares:
+                top_share, block_share = shares.pop(net)
+                for level, level_drop, level_supply, level_bound, at in (
+                        ("top", worst, supply, top_share, name),
+                        ("partition", block_worst, block_supply, block_share, block_name)):
+                    level_percent = 100 * level_drop / level_supply
+                    level_status = "PASS" if level_percent <= level_bound else "FAIL"
+                    failed += level_status == "FAIL"
+                    print(f"check ir/{net}/{level}: {level_status} {level_percent:.3f}% (share {level_bound:g}%) at {at}")
         percent = 100 * total / supply
         status = "PASS" if percent <= bound else "FAIL"
         failed += status == "FAIL"
         print(f"check ir/{net}: {status} {percent:.3f}% of {supply:.3f} V (limit {bound:g}%): {text}")
+    for net in shares:
+        print(f"check ir/{net}: FAIL a share is given for a rail without a summed limit")
+        failed += 1
     sys.exit(1 if failed else 0)
 
 
