@@ -602,7 +602,9 @@ rows. A mirrored copy's origin lies 0.216 um off that grid, less its width's rem
 the east copies stand 0.24 um west of where the 70 um spine would put them. The floorplan
 check holds every copy to this. The partition was widened from
 the planned 100 um after its first placement (DR-9). The rows stop one row short of the
-north edge, so that the edge rail keeps its via stacks to M7.
+north and the south edge. A rail on the die edge would be half as wide as the others,
+with half their via stacks to M7, under port buffers that switch in every cycle at line
+rate.
 
 Partition
 ---------

@@ -149,6 +149,18 @@ foreach channel $channels {
   cut_rows_at $channel
 }
 
+# no row on the south edge
+# The rail under the lowest row lies on the die edge, half as wide as the others and with
+# half their via stacks to M7, and the south port buffers on it switch in every cycle at
+# line rate (2.6% VSS drop against the top's 2%). The lowest row goes, so that every rail
+# under cells is a full one, as at the north edge.
+set core_bottom [[$block getCoreArea] yMin]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $core_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 puts [format "die %.3f x %.3f um, channels %.3f and %.3f um, spine %.3f um, bands %.3f um" \
