@@ -29,6 +29,7 @@ include tools/simulator.mk
 -include scripts/reports.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include flow/top_budget.mk
 -include scripts/verify.mk
 -include scripts/power.mk
 include tools/equiv.mk

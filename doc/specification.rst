@@ -827,7 +827,12 @@ mean arrival. The partition's flow therefore repairs hold in both modes on its e
 wires. The arrivals above are from flat timing of run t3, and flat timing checks the
 minimums in all four places on every run. The top's hold repair on routed wires pads only
 the ends that miss its 2 ps margin and adds nothing where the margin is already met
-(record g3).
+(record g3). That repair sees each partition through its timing view, which holds only
+the partition registers' own hold, so it does not keep these minimums. A stage after
+routing (``make top-budget``) therefore times both levels flat on the routed top and
+pads every partition input that arrives less than 1 ps after its minimum, in any mode
+and corner, with a hold repair of its own. The margin covers the stage's own rerouting,
+which lowered the other inputs' margins by at most 0.51 ps (record i1).
 
 The two levels fit together exactly: 370 + 25 + 30 + 462 + 27 = 914 ps on the input side
 and 455 + 25 + 30 + 377 + 27 = 914 ps on the output side. Every partition input goes

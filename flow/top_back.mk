@@ -55,7 +55,7 @@ $(TOP)/7_route.odb: $(TOP)/6_cts.odb \
 	@test ! -s $(TOP_REPORTS)/7_route_drc.rpt || echo "router violations left: $$(grep -c 'violation type' $(TOP_REPORTS)/7_route_drc.rpt), see $(TOP_REPORTS)/7_route_drc.rpt"
 
 # fill, checks, the routed database, DEF and netlist
-$(TOP)/final.odb: $(TOP)/7_route.odb $(call stamp,top-finish,flow/oam_stamper/finish.tcl $(TOP_COMMON)) | $(TOP_REPORTS)
+$(TOP)/final.odb: $(TOP)/7_budget.odb $(call stamp,top-finish,flow/oam_stamper/finish.tcl $(TOP_COMMON)) | $(TOP_REPORTS)
 	STAGE_DB_IN=$< STAGE_DB=$@ STAGE_DEF=$(TOP)/final.def STAGE_NETLIST=$(TOP)/final.v \
 	PIPE_LIB=$(PIPE_LIB_SS) PLL_LIB=$(PLL_LIB_SS) TOP_REPORTS=$(TOP_REPORTS) \
 	$(call layout,flow/oam_stamper/finish.tcl,$(TOP_LOGS)/finish.log)

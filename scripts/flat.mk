@@ -36,9 +36,10 @@ endef
 $(foreach corner,SS FF,$(eval $(call flat_spef,top,$(corner),$(FLAT_TOP_DB))))
 $(foreach corner,SS FF,$(eval $(call flat_spef,pipe,$(corner),$(FLAT_PIPE_DB))))
 
-# $(call flat_session,MODE,CORNER,SDC,CHECKS,LOG,TOP_SPEF,PIPE_SPEF,PIPE_SDC,PIPE_NETLIST)
+# $(call flat_session,MODE,CORNER,SDC,CHECKS,LOG,TOP_SPEF,PIPE_SPEF,PIPE_SDC,PIPE_NETLIST,TOP_NETLIST)
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_CHECKS=$(4) FLAT_REPORT=$(basename $(4)).rpt \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PIPE_NETLIST=$(or $(9),$(FLAT_PIPE_NETLIST)) \
+	FLAT_MARGINS=$(basename $(4)).margins \
+	FLAT_TOP_NETLIST=$(or $(10),$(FLAT_TOP_NETLIST)) FLAT_PIPE_NETLIST=$(or $(9),$(FLAT_PIPE_NETLIST)) \
 	FLAT_TOP_SPEF=$(or $(6),$(FLAT_DIR)/top_$(2).spef) FLAT_PIPE_SPEF=$(or $(7),$(FLAT_DIR)/pipe_$(2).spef) \
 	FLAT_PIPE_SDC=$(or $(8),constraints/oam_pipe.$(1).sdc) FLAT_OFFSET_BUDGET_PS=$(FLAT_OFFSET_BUDGET_PS) \
 	FLAT_PLL_LIB=$(PLL_LIB_$(2)) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_PHASE_LIMIT_PS=$(FLAT_PHASE_LIMIT_PS) \

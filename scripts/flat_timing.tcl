@@ -582,6 +582,7 @@ foreach partition $partitions {
 proc extreme {records pick} {
     lindex [lsort -real -index 0 [expr {$pick eq "min" ? "-increasing" : "-decreasing"}] $records] 0
 }
+set pin_margins {}
 puts $report [format "\npartition pin arrivals from the partition's mean %s arrival (ps)" $clock]
 puts $report [format "%-10s %-10s %5s %5s %5s %9s %9s %9s %9s %9s  %s" place group bits timed const min max "min delay" "hold req" "setup req" "fastest: pin, driver, startpoint"]
 foreach partition $partitions {
@@ -633,6 +634,7 @@ foreach partition $partitions {
                     break
                 }
                 lappend margins [list [expr {$early - $delay}] $early $delay $port]
+                lappend ::pin_margins [format "%s %s %.2f" $partition $port [expr {$early - $delay}]]
             }
             if {[llength $margins] == $timed} {
                 lassign [extreme $margins min] margin early delay port
@@ -695,6 +697,13 @@ if {$mode eq "func"} {
             [format "d %+.1f ps against the mean of %d core_clk registers, %+.1f ps against the mean of %d packet port registers, core_clk_out at %.1f ps, limit %s ps" \
             $offset [dict size $registers] $port_offset [dict size $port_registers] $edge $limit]
     }
+}
+
+# margin of every timed partition input pin, for the top's budget repair
+if {[info exists ::env(FLAT_MARGINS)]} {
+    set stream [open $::env(FLAT_MARGINS) w]
+    puts $stream [join $pin_margins \n]
+    close $stream
 }
 
 close $report
