@@ -966,7 +966,8 @@ Run                         Content
 ``+test=workload``          sustained traffic on all pipes, the throughput and latency figures, the
                             activity for power
 ``+test=formats``           packet formats, every trace type, the option behind 26 empty TLVs at byte 126
-                            and behind mixed-length TLVs, later options, malformed, unsupported and
+                            and behind mixed-length TLVs, every TLV jump from the lower to the upper half
+                            of beats 0 and 1 on every pipe, later options, malformed, unsupported and
                             overflow options, the update condition, ``NODE_ID``, ``NODE_ID_WIDE_HI``,
                             ``NODE_ID_WIDE_LO`` and ``MATCH`` written while a packet passes, and
                             ``MATCH`` = 0 against a TLV whose next start lies past the packet's end

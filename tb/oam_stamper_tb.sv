@@ -1234,6 +1234,7 @@ module oam_stamper_tb;
     pipe_write(0, REG_CTRL, 32'h3);
     record_offsets();
     long_tlvs();
+    upper_half_entries();
     tlv_chains();
     cut_options();
     keys_past_end();
@@ -1676,6 +1677,46 @@ module oam_stamper_tb;
             lead = '{first - 4, length};
           tx.offer(p, placed_packet(p, 24'hFA0000, lead, 1), 0);
         end
+    drain();
+  endtask
+
+  // Each link from a start in the lower half of a walked beat to one in its upper half: from
+  // bytes 22 and 26 to bytes 30 to 58 in beat 0, and from bytes 62 to 90 to bytes 94 to 122 in
+  // beat 1. The TLV at the lower start lands on the upper one with 0 to 3 bytes of padding,
+  // taken in turn across the pipes. The upper start holds the option, or a TLV of another key
+  // ahead of the option, so the packet is stamped only where the walk takes that link. A start
+  // in beat 1 is reached either by one TLV from byte 22 or over the start at byte 62, which is
+  // itself reached over byte 58, so both the carried start and the walk inside the beat lead to
+  // the link.
+  task automatic upper_half_entries();
+    bit [23:0] kinds[4];
+    kinds = '{24'hFA0000, 24'h380000, 24'hC00000, 24'h008000};
+    for (int p = 0; p < 4; p++)
+      for (int beat = 0; beat < 2; beat++)
+        for (int low = beat == 0 ? 6 : 0; low < 8; low++)
+          for (int high = 8; high < 16; high++)
+            for (int ahead = 0; ahead < 2; ahead++) begin
+              int from;
+              int to;
+              int words;
+              int lead[$];
+              from = 64 * beat + 4 * low - 2;
+              to = 64 * beat + 4 * high - 2;
+              lead.delete();
+              if (from == 26)
+                lead = '{0};
+              else if (from >= 62 && ahead == 0)
+                lead = '{from - 26};
+              else if (from == 62)
+                lead = '{32, 0};
+              else if (from > 62)
+                lead = '{36, from - 66};
+              words = (to - from) / 4 - 1;
+              lead.push_back(words > 0 ? 4 * words - (p + high + ahead) % 4 : 0);
+              if (ahead)
+                lead.push_back(4 * $urandom_range((122 - to) / 4));
+              tx.offer(p, placed_packet(p, kinds[(low + high + p) % 4], lead, 1), 0);
+            end
     drain();
   endtask
 
