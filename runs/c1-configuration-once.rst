@@ -89,12 +89,19 @@ c1b: sign-off of ``oam_stamper`` at            SIGNOFF PARTIAL, 27 checks run, a
 ``2aaf0b5`` with the mended RTL and the new    17 of 17 (73 s of runs), one mutation survivor (32, below). IR,
 tests, same build, all checks but ``ir``,      DRC and faults were left out, since the top's floorplan fix
 ``drc`` and ``faults``, six threads            (record i1) was not yet in
+c1c: sign-off of ``oam_stamper`` at            SIGNOFF PARTIAL, 5 checks run, all passed, 22 minutes on four
+``7c558f6``, ``--only lock,design,bench,``     threads; bench 17 of 17 (79 s of runs), mutants with no survivor
+``mutants,coverage``                           in the same draw
 =============================================  ================================================================
 
 Run c1b's top draw no longer leaves survivor 32 of run v1.2b (``match_zero[2]``, whose
 logic is gone). Its survivor 32 is run v1.2b's survivor 31, the walk's entry into
 position 12 of a beat from position 0 on pipe W2 (``g_entry[12].from[0]``), now at
-``rtl/pipe_parser.sv:248``.
+``rtl/pipe_parser.sv:248``. The formats run sends every jump from the lower to the
+upper half of a walked beat on every pipe from commit ``f99b4e5`` (a TLV at byte 62
+with a length of 41 to 44 and the option, or a TLV ahead of it, at byte 110 among them);
+with this mutant on pipe W2 it fails (output byte 15, the NSH length, 1c where 22 is
+expected), and run c1c's draw leaves no survivor.
 
 The release run of both levels on the mended RTL with the top's IR fix (record i1) is
 run v1.2c (``runs/v12-release.rst``).
