@@ -500,8 +500,8 @@ through a reset and are read only behind a valid or live flag that the reset cle
 Gates by unit
 -------------
 
-Each partition has 54 gates, in the units from the SRAM wrappers to the pipe registers,
-and the spine has 19, in the register bridge and the register fan-out, so the block has 235.
+Each partition has 55 gates, in the units from the SRAM wrappers to the pipe registers,
+and the spine has 19, in the register bridge and the register fan-out, so the block has 239.
 
 =======================  =====  ==============================================================  ==============================================
 Unit and gates           Count  Enable                                                          Registers behind the gate
@@ -513,17 +513,19 @@ input stage,             7      stage 2: a beat taken at the port registers or h
                                 stage itself
 parser,                  1      ``port_valid``                                                  predecoded TLV links of the port beat
 ``u_predecode_gate``
+parser,                  1      the ``sop`` beat at the port stage                              ``MATCH`` as the packet's ``sop`` beat took it,
+``u_match_gate``                                                                                for its later beats
 parser, line gates       3      line 1: the walk's ``sop``. Lines 2 and 3: the packet present   found, later, abort, end and ``empty`` fields
                                 in the line before                                              and option positions of each walk line
 parser,                  1      the packet present in the last line                             option header fields, start and SPI
 ``u_option_gate``
 parser,                  1      the option stage holds a packet (``opt_present``)               decision fields: record length, insertion
 ``u_decision_gate``                                                                             offsets, word places, updated header bytes,
-                                                                                                TTL and SPI
+                                                                                                TTL, SPI, ``hist_en`` and ``bin_shift``
 record builder,          3      the ``sop`` beat at stage 4, 5 or 6                             sampled time, time difference, transit delay
 ``g_time_clock[4:6]``                                                                           and the time fields
-record builder,          1      ``dec_sop``                                                     held record fields, word places, update SPI
-``u_record_gate``                                                                               and bin
+record builder,          1      ``dec_sop``                                                     held record fields with the node and interface
+``u_record_gate``                                                                               IDs, word places, update SPI and bin
 realigner,               1      ``dec_sop``                                                     insertion context, with the per-slice shift and
 ``u_context_gate``                                                                              keep selects
 realigner,               1      a beat or the spill beat entering, or a beat held               first output stage, and the previous beat's
