@@ -4,18 +4,18 @@ oam_pipe,bench_cycles,25015
 oam_pipe,bench_latency_max_cycles,11
 oam_pipe,bench_latency_min_cycles,11
 oam_pipe,bench_traced_per_kcycle,500
-oam_pipe,cell_area_um2,6219.86
+oam_pipe,cell_area_um2,6304.41
 oam_pipe,core_area_um2,25693.9
 oam_pipe,die_area_um2,26434.4
 oam_pipe,excepted_endpoints,0
 oam_pipe,exceptions,0
-oam_pipe,hold_slack_ns,0.004394
+oam_pipe,hold_slack_ns,0.010143
 oam_pipe,period_ns,0.914286
-oam_pipe,power_mw,45.6267
-oam_pipe,setup_slack_ns,0.02781
-oam_pipe,synth_cells,31431
-oam_pipe,timed_endpoints,62462
-oam_pipe,wire_length_um,392102
+oam_pipe,power_mw,45.5669
+oam_pipe,setup_slack_ns,0.045449
+oam_pipe,synth_cells,31083
+oam_pipe,timed_endpoints,63166
+oam_pipe,wire_length_um,396775
 oam_pipe_eco1,bench_beats_per_kcycle,1000
 oam_pipe_eco1,bench_cycles,25015
 oam_pipe_eco1,bench_latency_max_cycles,11
