@@ -38,20 +38,20 @@ oam_stamper,bench_cycles,25015
 oam_stamper,bench_latency_max_cycles,11
 oam_stamper,bench_latency_min_cycles,11
 oam_stamper,bench_traced_per_kcycle,500
-oam_stamper,cell_area_um2,1355.33
-oam_stamper,core_area_um2,142820
+oam_stamper,cell_area_um2,1511.03
+oam_stamper,core_area_um2,142672
 oam_stamper,die_area_um2,142969
-oam_stamper,excepted_endpoints,723
+oam_stamper,excepted_endpoints,727
 oam_stamper,exceptions,20
-oam_stamper,hold_slack_ns,0.016217
+oam_stamper,hold_slack_ns,0.015824
 oam_stamper,latency_spread_cycles,0
 oam_stamper,max_delays_ns,14.9143
 oam_stamper,period_ns,6.4
-oam_stamper,power_mw,191.399
-oam_stamper,setup_slack_ns,0.042103
-oam_stamper,synth_cells,4183
-oam_stamper,timed_endpoints,18065
-oam_stamper,wire_length_um,189518
+oam_stamper,power_mw,191.591
+oam_stamper,setup_slack_ns,0.036791
+oam_stamper,synth_cells,4168
+oam_stamper,timed_endpoints,18089
+oam_stamper,wire_length_um,191978
 oam_stamper_eco1,bench_beats_per_kcycle,1000
 oam_stamper_eco1,bench_cycles,25015
 oam_stamper_eco1,bench_latency_max_cycles,11
