@@ -439,9 +439,9 @@ top        262.199 mW              275.768 mW           at most 206.82 mW
 
 The goals are three quarters of the window figures, rounded down, and stand in the
 sign-off configurations beside the locked limits. All figures rest on the abstract SRAM
-and PLL views and are estimates. Release 1.2 draws 45.627 mW per partition and
-191.399 mW at the top in the window, and 30.085 mW and 127.841 mW over the whole run
-(run v1.2b, record g4), within both goals.
+and PLL views and are estimates. Release 1.2 draws 45.567 mW per partition and
+191.59 mW at the top in the window (run v1.2c), within both goals. Over the whole run the
+design of run v1.2b drew 30.085 mW and 127.841 mW (record g4).
 
 
 Power feeds
@@ -478,16 +478,16 @@ by the sign-off IR check at each level and added up per rail by the project's ow
 =============  ========================  ==============  =====  =====
 Net            Top grid, worst at        Partition grid  Total  Limit
 =============  ========================  ==============  =====  =====
-``VDD``        1.61%, ``u_pipe_e2``      0.23%           1.84%  3%
-``VSS``        1.66%, ``u_pipe_w2``      0.22%           1.88%  3%
-``VDDPLL``     0.61%, ``u_pll``          none            0.61%  2%
+``VDD``        1.159%, ``u_pipe_e2``     0.261%          1.42%  3%
+``VSS``        1.193%, ``u_pipe_w2``     0.250%          1.44%  3%
+``VDDPLL``     0.610%, ``u_pll``         none            0.61%  2%
 =============  ========================  ==============  =====  =====
 
-These are estimates, because the SRAM and PLL loads rest on their abstract views (run v1.0,
-with the power of the whole workload run, before the window was used). At the line-rate
-power of release 1.2 (run v1.2b) ``VDD`` drops 1.38% and ``VDDPLL`` 0.61%, while
-``VSS`` drops 2.565% in the top grid, over its 2% share, on the bottom row's rail at the
-die edge under the south port buffers (record g4). This is open.
+The drops are those of run v1.2c at the line-rate power of the ``workload`` window, and
+each level's own drop is held to its share, 2% in the top grid and 1% in the partition.
+They are estimates, because the SRAM and PLL loads rest on their abstract views. The
+top's core has no row on the die's south or north edge, so every rail under cells is a
+full one with its full count of via stacks (record i1).
 
 
 Partition budgets

@@ -48,6 +48,7 @@ i1c    oam_stamper, v1.2b layout      IR at 0 W, FAIL                           
 c1a    oam_pipe, mended RTL           whole sign-off, PASS  +45.4 ps   0           +10.1 ps (FF)  0         0                      31,083 synth cells      c1
 c1b    oam_stamper, mended RTL        27 checks, PASS       +29.4 ps   0           +12.9 ps (FF)  1         0                      4,168 synth cells       c1
 c1c    oam_stamper, W2 walk test      5 checks, PASS                                                                               no mutant survivor      c1
+v1.2c  both levels, release 1.2       make signoff, PASS    +36.8 ps   0           +15.8 ps (FF)  0         0                      191.6 mW top, window    v12
 =====  =============================  ====================  =========  ==========  =============  ========  =====================  ======================  ======
 
 Records: ``p1-first-placement.rst``, ``p2-first-route.rst``, ``t1-top-placement.rst``,

@@ -1,8 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's function with clock gates at both levels (record g4). It is
-not signed off. Run v1.2b, from a clean clone of ``66acf6a`` with an empty ``build/``,
+Release 1.2 is release 1.1's function with clock gates at both levels (record g4). Run
+v1.2c signed it off at both levels, on the RTL mended by record c1 and with the top's
+floorplan and budget stage of record i1. Run v1.2b, from a clean clone of ``66acf6a`` with an empty ``build/``,
 passed the partition whole and every own step, and failed the top on its static IR
 drop at the line-rate power, which the sign-off command measures from this release on
 (CG-4). The partition's ``--release`` run and the top's faults check ran out of disk
@@ -117,3 +118,66 @@ What v1.2 did not check
 - The bench took 61 s at the partition's record run, against the 40 s that the command
   notes.
 - The DRC deck ran on 58 of the partition's 288 windows and 297 of the top's 1,485.
+
+Run v1.2c
+---------
+
+Run v1.2c is ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of ``ba8bb59``
+with an empty ``build/``, at the default thread counts, started at 16:59 and ended at
+20:18, 199 minutes in all. It holds the five RTL mends of record c1 and the top's floorplan without a south
+edge row and its budget stage of record i1. Make's second reading of the hand-off views
+at the start of the sign-off redid the top's stages from the floorplan, since their
+stamps had been taken before the partition's views existed; the flows are deterministic
+at a fixed thread count, so the top came out the same.
+
+=========================================  ============  =====================================================
+Run                                        Commit        Result
+=========================================  ============  =====================================================
+v1.2c: ``make signoff`` with               ``ba8bb59``   ``oam_pipe`` SIGNOFF PASS (29 checks),
+``SIGNOFF_RECORD=--record``, clean                       ``oam_stamper`` SIGNOFF PASS (30 checks),
+clone, empty ``build/``                                  19 own steps passed and 0 failed
+``signoff run`` with ``--release`` at      ``5f18fc2``   SIGNOFF PASS, 30 checks, lock and record passed,
+``oam_pipe``, same build, beside the                     66 minutes on six threads
+top's record run
+=========================================  ============  =====================================================
+
+The top's ``--release`` run was not made. Own figures of the run: flat setup +17.5 ps
+(func SS, the spine's register-port crossing) and hold +10.6 ps (func FF), shift hold
++3.3 ps (FF); skew 70.7 and 41.7 ps (func), 73.7 and 58.1 ps (shift); the spine 4.5 to
+6.0 ps (SS) and 10.7 to 12.5 ps (FF) ahead of the partitions; ``core_clk_out`` +26.3 and
++28.1 ps at the packet port registers; hold cells 3,603 in the partition and 2,958 at the
+top; SLVT 0.92% of 170,159 cells; partition utilization 49.8%; channels 9.936 um.
+
+=========================  ================  ================  ================  ================
+Figure                     ``oam_pipe``      ``oam_pipe``      ``oam_stamper``   ``oam_stamper``
+                           v1.2b             v1.2c             v1.2b             v1.2c
+=========================  ================  ================  ================  ================
+synthesized cells          31,431            31,083            4,183             4,168
+cell area                  6,220 um2         6,304 um2         1,355 um2         1,511 um2
+setup slack, SS            +27.8 ps          +45.4 ps          +42.1 ps          +36.8 ps
+hold slack                 +4.4 ps           +10.1 ps          +16.2 ps          +15.8 ps
+power, line-rate window    45.627 mW         45.567 mW         191.399 mW        191.59 mW
+wire length                392,102 um        396,775 um        189,518 um        191,980 um
+=========================  ================  ================  ================  ================
+
+The top's cell area grew by the budget stage's cells: it padded 2,239 partition inputs in
+the functional pass and 5 scan inputs in the shift pass, since before it the new
+partition's packet and bus inputs arrived up to 6.2 ps under their minimum input delays
+at FF (worst ``port_min_u_pipe_e2/func/FF``, -6.2 ps at ``in_data[206]``). The top's IR
+check passed at the line-rate power with the partitions' own power: the top grid drops
+VDD 1.159% and VSS 1.193%, and through the partition 1.420% and 1.443% (``make
+ir-total``). The mutation draws left survivor 14 at the partition (bit 20 of an event
+counter's increment) and survivor 32 at the top (``g_entry[12].from[0]`` on pipe W2),
+which the formats run catches from ``f99b4e5`` (record c1, run c1c). The bench's runs took
+87 s at the partition and 81 s at the top, against the 40 s that the command notes.
+
+Last lines of the two record runs::
+
+    PASS  faults       9 of 9 items passed, 387 s
+    SIGNOFF PASS oam_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+    PASS  faults       10 of 10 items passed, 1201 s
+    SIGNOFF PASS oam_stamper: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The console output of the record runs, the partition's release run and the line of own
+steps are in ``reports/v1.2c/``.
