@@ -68,4 +68,6 @@ own steps of ``make signoff`` and ``make pll-report``'s report, copied from run 
 and the own steps of run v1.1b, and ``reports/v1.1c/`` those of run v1.1c with its
 release runs and the release top's re-run. ``reports/g1/`` holds the power runs of record g1
 and the tables that its scripts wrote from them. ``reports/v1.2/`` holds the console output of run
-v1.2b's sign-off runs and own steps, and ``reports/g4/`` the power tables of record g4.
+v1.2b's sign-off runs and own steps, ``reports/g4/`` the power tables of record g4, and
+``reports/v1.2c/`` the console output of run v1.2c's record runs, the partition's release
+run and the own steps.
