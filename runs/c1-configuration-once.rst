@@ -92,6 +92,8 @@ tests, same build, all checks but ``ir``,      DRC and faults were left out, sin
 c1c: sign-off of ``oam_stamper`` at            SIGNOFF PARTIAL, 5 checks run, all passed, 22 minutes on four
 ``7c558f6``, ``--only lock,design,bench,``     threads; bench 17 of 17 (79 s of runs), mutants with no survivor
 ``mutants,coverage``                           in the same draw
+c1d: sign-off of ``oam_pipe`` at               SIGNOFF PARTIAL, 5 checks run, all passed, 8 minutes on twelve
+``1339f37``, the same five checks              threads; bench 15 of 15, mutants with survivor 14 as before
 =============================================  ================================================================
 
 Run c1b's top draw no longer leaves survivor 32 of run v1.2b (``match_zero[2]``, whose
